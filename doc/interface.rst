@@ -1,0 +1,278 @@
+Soapberry-TC interface
+======================
+
+Soapberry-TC computes D = A x B + C on 32 x 32 matrices of IEEE 754 binary64
+numbers. You load A, B and C through the fill port, start a pass with a
+command, and collect D from the result port. Mode and status are reached
+through the register ring, which runs on its own clock.
+
+Every interface of the core clock is a valid/ready pair. A transfer takes
+place at a rising edge of ``core_clk`` at which both valid and ready are high.
+Once you raise a valid on the command or result side, hold it and its data
+until the transfer. The fill port is the exception described below.
+
+Ports
+-----
+
+========================= ====== ====== =========== ==========================================
+Port                      Dir    Width  Clock       Use
+========================= ====== ====== =========== ==========================================
+``core_clk``              in     1                  core clock, 800 MHz
+``core_rst_n``            in     1      async       core reset, active low
+``fill_valid``            in     1      core_clk    fill beat offered
+``fill_sel``              in     2      core_clk    matrix of the beat: 0 = A, 1 = B, 2 = C
+``fill_data``             in     256    core_clk    four elements, element 0 in bits 63:0
+``fill_ready``            out    3      core_clk    bit 0 takes A, bit 1 takes B, bit 2 takes C
+``cmd_valid``             in     1      core_clk    command offered
+``cmd_data``              in     32     core_clk    command word
+``cmd_ready``             out    1      core_clk    command queue has room
+``res_valid``             out    1      core_clk    result beat offered
+``res_data``              out    256    core_clk    four elements, element 0 in bits 63:0
+``res_ready``             in     1      core_clk    result beat taken
+``ring_clk``              in     1                  ring clock, 200 MHz, asynchronous to core_clk
+``ring_rst_n``            in     1      async       ring reset, active low
+``ring_in``               in     8      ring_clk    ring byte from the previous node
+``ring_out``              out    8      ring_clk    ring byte to the next node
+``test_mode``             in     1      static      0 in functional use
+``scan_en``               in     1      both        0 in functional use
+``scan_in``               in     17     both        scan chain inputs
+``scan_out``              out    17     both        scan chain outputs
+========================= ====== ====== =========== ==========================================
+
+Every input is registered next to its pin and every output comes from a
+register, so each port adds one cycle of latency on its way in or out.
+
+Function
+--------
+
+A pass computes, for every row ``i`` and column ``j`` of the 32 x 32 tile, eight
+steps ``s = 0 .. 7`` in increasing order of ``s``::
+
+    d[i][j] = round(d[i][j] + a[i][4s]*b[4s][j] + a[i][4s+1]*b[4s+1][j]
+                            + a[i][4s+2]*b[4s+2][j] + a[i][4s+3]*b[4s+3][j])
+
+``d`` starts as the C of the pass. Each step is one rounding of the exact sum of
+its five terms, to nearest with ties to even. Expected results are therefore
+those of an exact-rounding reference that applies the same eight steps in the
+same order, and they must match it bit for bit. The rules of a step are those
+of IEEE 754 for a fused sum, with these choices where the standard leaves one:
+
+* Subnormal inputs and results are exact. No input or result is flushed.
+* A NaN input, an infinity times zero, or infinities of opposite sign among the
+  terms give the canonical quiet NaN ``0x7FF8000000000000``. The payload and
+  sign of an input NaN are not kept.
+* An infinite term, or infinities of one sign, give that infinity.
+* A finite sum whose rounded magnitude is at least ``2**1024`` gives an infinity
+  of its sign.
+* An exact zero sum is ``-0`` only when all five terms are zeros of negative
+  sign (a product of zeros carries the sign of the product). Otherwise it is
+  ``+0``. A product that is not zero is never rounded before the sum, so a tiny
+  product that cancels nothing still counts as nonzero.
+
+No exception flags are reported.
+
+Fill port
+---------
+
+A fill beat carries four elements. The beat's place in the matrix follows from
+how many beats of that matrix were taken before it:
+
+====== ============== ==================================
+Matrix Beat number    Elements
+====== ============== ==================================
+A      8i + g         a[i][4g], a[i][4g+1], a[i][4g+2], a[i][4g+3]
+B      32g + j        b[4g][j], b[4g+1][j], b[4g+2][j], b[4g+3][j]
+C      8i + m         c[i][4m], c[i][4m+1], c[i][4m+2], c[i][4m+3]
+====== ============== ==================================
+
+Each matrix takes 256 beats. A and B are stored in two operand buffers, each
+of which holds one A and one B. The k-th A since reset goes into buffer
+``k mod 2``, and so does the k-th B. C goes into the accumulator, which holds one
+32 x 32 tile.
+
+``fill_ready`` has one bit for each matrix, and a beat is taken only at an edge
+where ``fill_valid`` is high and the bit that ``fill_sel`` selects is high.
+``fill_sel = 3`` selects no bit and is never taken. While the selected bit is
+low you may withdraw the beat or offer another matrix instead, so a source
+that holds a C behind an A never blocks the tile. Once a bit is high it stays
+high until a beat of that matrix is taken or a reset starts.
+
+* A and B: the bit is high while the half of the next buffer for that matrix is
+  empty and not yet complete. A buffer is empty after reset and again once the
+  pass that used it has read its last operand.
+* C: the bit is high while the accumulator is empty, or while it is being
+  drained. During a drain, C beat ``n`` is taken only after result beat ``n``
+  has been read out of the accumulator, so C can follow the drain of the
+  previous D one beat behind. While the accumulator holds a C that has not been
+  used, a running pass, or a held D, the bit is low.
+
+You can therefore fill up to two passes of A and B and one C ahead of the
+commands.
+
+Commands
+--------
+
+A command word is taken when ``cmd_valid`` and ``cmd_ready`` are both high.
+Commands wait in a queue of two entries and are carried out in order.
+``cmd_ready`` is low while the queue is full.
+
+============ ======== ====================================================
+Bits         Field    Meaning
+============ ======== ====================================================
+31:28        opcode   0 = NOP, 1 = PASS, all others unknown
+1            HOLD     PASS: keep D in the accumulator after the pass
+0            ACC      PASS: start from the D held by the previous pass
+27:2         (none)   ignored
+============ ======== ====================================================
+
+A NOP leaves the queue with no other effect. An unknown opcode leaves the
+queue, does nothing, and sets the error bit of the status register.
+
+A PASS at the head of the queue starts when all of these hold:
+
+* the mode register's run bit is 1,
+* the next operand buffer (the pass count since reset, modulo 2) holds a
+  complete A and B,
+* with ACC = 0, the accumulator holds a complete C; with ACC = 1, it holds the D
+  of the previous pass, kept by that pass's HOLD.
+
+A PASS with ACC = 1 that reaches the head of the queue when the accumulator
+does not hold a kept D (or will not, once the running pass ends) is dropped and
+sets the error bit. A PASS with ACC = 0 that finds a held D in the accumulator
+first drains it through the result port, then waits for its C.
+
+A pass takes 32,768 cycles of steps, one step every four cycles, in the order
+``s``, then ``i``, then ``j``, with ``s`` outermost. It never stalls once started.
+When its last result is written, the accumulator holds D. Unless the pass had
+HOLD = 1, D is then drained through the result port and the accumulator becomes
+empty again as the drain proceeds. The operand buffer of the pass becomes empty
+when the pass ends, so the next A and B for it can be taken.
+
+A pass with ACC = 1 and HOLD = 1 chains: D stays in the tile between passes,
+which computes products of any depth that is a multiple of 32 with one C fill
+and one drain.
+
+Result port
+-----------
+
+A drained D leaves in 256 beats, beat ``8i + m`` holding ``d[i][4m]`` to
+``d[i][4m+3]`` with element 0 in bits 63:0. ``res_valid`` stays high and
+``res_data`` stays stable until the beat is taken. You may hold ``res_ready``
+low for as long as you like. The drain then stops, and so does the C that
+follows it, but a running pass does not.
+
+Throughput
+----------
+
+With every fill offered as soon as it can be taken and ``res_ready`` held high,
+a pass of ACC = 0 and HOLD = 0 follows the previous one with at most 320 cycles
+of overhead beyond its 32,768 cycles of steps. The tile reports its multiplier
+count in the capability register. The overhead is measured as the number of
+cycles between the last result beats of two passes, less ``524,288 / multipliers``.
+
+Step timing at the memories
+---------------------------
+
+Each step reads the words that hold its four ``a``, its four ``b`` and its
+``d`` at one clock edge, and writes its rounded result to the same
+accumulator word at a later edge. No more than 16 cycles pass from that read to
+the write. The memories are the kit's ``fakeram_256x64`` (A and B) and
+``fakeregfile_128x64`` (accumulator) macros, which sample address, enables and
+write data at the rising edge of their clock. A testbench that supplies its own
+models of these macros can therefore measure the latency of every step at
+their pins.
+
+Register ring
+-------------
+
+Tiles are chained through their ``ring_in`` and ``ring_out`` ports on
+``ring_clk``. Every byte carries a start bit in bit 7, which is 1 only on the
+first byte of a frame. A byte with bit 7 = 0 outside a frame is idle, and
+``0x00`` is the idle byte that a node sends. A frame is three consecutive bytes:
+
+====== ===================================================================
+Byte   Bits
+====== ===================================================================
+0      7: start (1), 6: done, 5:3: hop, 2: write, 1:0: register
+1      7: start (0), 6:4: zero, 3:0: data bits 7:4
+2      7: start (0), 6:4: zero, 3:0: data bits 3:0
+====== ===================================================================
+
+Each byte on ``ring_in`` appears on ``ring_out`` two ``ring_clk`` cycles later,
+changed as follows:
+
+* A frame with done = 1 passes unchanged.
+* A frame with done = 0 and hop not zero passes with hop less one.
+* A frame with done = 0 and hop = 0 is for this tile. It passes with done = 1.
+  A read replaces the data bits with the register's value. A write passes
+  unchanged and writes the register once its third byte has arrived.
+* A byte with bit 7 = 1 always starts a new frame, so a frame cut short by a
+  reset upstream is dropped. A cut-short write changes no register.
+* After a ring reset, the tile passes idle bytes until the next start byte. A
+  frame whose first byte arrives while the ring side is in reset is therefore
+  dropped whole, its other bytes leaving as idle bytes.
+
+======== ====== ======== ============================================================
+Register Access Reset    Content
+======== ====== ======== ============================================================
+0        read   16       capability: the number of slice multipliers
+1        write  0x01     mode: bit 0 = run (passes may start), bits 7:1 read as 0
+2        read   0x00     status, below
+3        read   0x00     reserved; reads 0, writes are ignored
+======== ====== ======== ============================================================
+
+Writes to registers 0, 2 and 3 are ignored, and the frame still leaves with
+done = 1.
+
+====== ===========================================================================
+Status Meaning
+====== ===========================================================================
+0      busy: a pass is running
+1      held: the accumulator holds a D kept by HOLD
+2      queued: the command queue is not empty
+3      error: a command was dropped since the core reset (unknown opcode, or ACC
+       without a held D)
+7:4    passes completed since the core reset, modulo 16
+====== ===========================================================================
+
+The status register follows the core continuously, a few ring cycles behind.
+Clearing run stops new passes from starting; a running pass finishes.
+
+Resets
+------
+
+Each clock domain has its own reset, and either can be given alone. Hold
+``core_rst_n`` low for at least four ``core_clk`` cycles, and ``ring_rst_n`` low
+for at least two ``ring_clk`` cycles, with both clocks running. Both resets
+are taken in through synchronizers, so they act two edges after the pin falls
+and end two edges after it rises.
+
+A core reset empties both operand buffers and the accumulator, clears the
+command queue, the pass count and the error bit, and abandons a running pass
+and any drain. A transfer on the fill, command or result port that completes at
+the first or second edge after ``core_rst_n`` falls may be lost. From the third
+rising edge after ``core_rst_n`` falls, until at least the second edge after it
+rises, ``fill_ready``, ``cmd_ready`` and ``res_valid`` are low, so no transfer
+completes while the core is in reset. A transfer that you offer in the first
+cycle after ``core_rst_n`` rises waits for its ready and then completes
+normally. The ring keeps running. The mode register keeps its value and is sent
+to the core again when the core leaves reset. While the core is in reset, and
+for a few ring cycles after, the status register reads ``0x00``.
+
+A ring reset sets the mode register to ``0x01`` and drops ring frames as
+described above. From the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls, ``ring_out`` is ``0x00`` until the reset ends. The core
+keeps running, and a running pass, drain or fill is not disturbed. The core's
+copy of the mode word returns to run = 1 for the time of the ring reset.
+
+Test mode
+---------
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional use. With ``scan_en = 1``
+every clock gate is open and the flip-flops form 17 scan chains from
+``scan_in`` to ``scan_out``: 16 on ``core_clk`` and chain 16 on ``ring_clk``.
+The scan flip-flops have only an inverting output, so a chain may invert, and
+the shift simulation states the polarity of each. With ``test_mode = 1`` each
+reset synchronizer passes its reset pin straight through, so that a tester
+controls reset directly. The scan chains are stitched after placement, so in
+the RTL ``scan_out`` is 0.
