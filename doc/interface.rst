@@ -187,15 +187,15 @@ Register ring
 
 Tiles are chained through their ``ring_in`` and ``ring_out`` ports on
 ``ring_clk``. Every byte carries a start bit in bit 7, which is 1 only on the
-first byte of a frame. A byte with bit 7 = 0 outside a frame is idle, and
-``0x00`` is the idle byte that a node sends. A frame is three consecutive bytes:
+first byte of a frame, and the two data bytes of a frame carry a mark in bit 6.
+``0x00`` is the idle byte. A frame is three consecutive bytes:
 
 ====== ===================================================================
 Byte   Bits
 ====== ===================================================================
 0      7: start (1), 6: done, 5:3: hop, 2: write, 1:0: register
-1      7: start (0), 6:4: zero, 3:0: data bits 7:4
-2      7: start (0), 6:4: zero, 3:0: data bits 3:0
+1      7: start (0), 6: mark (1), 5:4: zero, 3:0: data bits 7:4
+2      7: start (0), 6: mark (1), 5:4: zero, 3:0: data bits 3:0
 ====== ===================================================================
 
 Each byte on ``ring_in`` appears on ``ring_out`` two ``ring_clk`` cycles later,
@@ -204,22 +204,27 @@ changed as follows:
 * A frame with done = 1 passes unchanged.
 * A frame with done = 0 and hop not zero passes with hop less one.
 * A frame with done = 0 and hop = 0 is for this tile. It passes with done = 1.
-  A read replaces the data bits with the register's value. A write passes
-  unchanged and writes the register once its third byte has arrived.
-* A byte with bit 7 = 1 always starts a new frame, so a frame cut short by a
-  reset upstream is dropped. A cut-short write changes no register.
-* After a ring reset, the tile passes idle bytes until the next start byte. A
+  A read replaces the data bits with the register's value, both nibbles taken
+  from one sample of the register. A write passes unchanged and writes the
+  register when its third byte arrives.
+* A byte with bit 7 = 1 always starts a new frame, and a byte with bit 7 = 0
+  and bit 6 = 0 in place of a data byte ends the frame. Either way the frame is
+  cut short, and a cut-short write changes no register. The byte that ends a
+  frame leaves as ``0x00``. This is how a frame cut by the reset of a node
+  upstream, which then sends idle bytes, is dropped.
+* Outside a frame every byte with bit 7 = 0 leaves as ``0x00``.
+* After a ring reset the tile passes idle bytes until the next start byte. A
   frame whose first byte arrives while the ring side is in reset is therefore
   dropped whole, its other bytes leaving as idle bytes.
 
-======== ====== ======== ============================================================
-Register Access Reset    Content
-======== ====== ======== ============================================================
-0        read   16       capability: the number of slice multipliers
-1        write  0x01     mode: bit 0 = run (passes may start), bits 7:1 read as 0
-2        read   0x00     status, below
-3        read   0x00     reserved; reads 0, writes are ignored
-======== ====== ======== ============================================================
+======== =========== ======== ======================================================
+Register Access      Reset    Content
+======== =========== ======== ======================================================
+0        read        16       capability: the number of slice multipliers
+1        read, write 0x01     mode: bit 0 = run (passes may start), bits 7:1 read 0
+2        read        0x00     status, below
+3        read        0x00     reserved: reads 0, writes are ignored
+======== =========== ======== ======================================================
 
 Writes to registers 0, 2 and 3 are ignored, and the frame still leaves with
 done = 1.
@@ -235,8 +240,9 @@ Status Meaning
 7:4    passes completed since the core reset, modulo 16
 ====== ===========================================================================
 
-The status register follows the core continuously, a few ring cycles behind.
-Clearing run stops new passes from starting; a running pass finishes.
+The status register follows the core continuously, at most six ring cycles
+behind. Clearing run stops new passes from starting, and a running pass
+finishes. A change of run reaches the core within two ring cycles.
 
 Resets
 ------
@@ -256,8 +262,12 @@ rises, ``fill_ready``, ``cmd_ready`` and ``res_valid`` are low, so no transfer
 completes while the core is in reset. A transfer that you offer in the first
 cycle after ``core_rst_n`` rises waits for its ready and then completes
 normally. The ring keeps running. The mode register keeps its value and is sent
-to the core again when the core leaves reset. While the core is in reset, and
-for a few ring cycles after, the status register reads ``0x00``.
+to the core again when the core leaves reset, so the core's copy of run is 1
+during the reset and for up to ten ring cycles after ``core_rst_n`` rises,
+before it returns to the ring's value. No pass can start in that time, because
+a pass needs 768 fill beats. The status register reads ``0x00`` from about
+three ring cycles after ``core_rst_n`` falls until the core has left reset and
+a new status word has crossed.
 
 A ring reset sets the mode register to ``0x01`` and drops ring frames as
 described above. From the third rising edge of ``ring_clk`` after

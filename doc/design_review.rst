@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a concrete failing
+case, and each is fixed in the plan and in the interface specification. No
+requirement was eased. The last column names the test or run that covers the
+case. A second review of the plan and requirements added cases 14 to 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 0
+     - A window aligned to the maximum exponent with one sticky bit gives
+       1 + 2^-52 for a = (1, 2^-53, -2^-300, 0), b = (1, 1, 1, 0), c = 0,
+       whose exact sum rounds to 1.
+     - high
+     - Limb-aligned exact accumulator in place of the window, with a fixed
+       latency.
+     - Model check and the numeric bench run carry the case.
+   * - 1
+     - Run resolve drops the carry above a run's top slot: a0 = b0 = 12,288.0
+       with c = +0 spans only limbs 32 and 33 and reads -117,440,512 instead
+       of 150,994,944. Four such products read 67,108,864 instead of
+       603,979,776.
+     - high
+     - Every product marks three limbs and c two, whatever the offset, so top
+       chunks stay below 2^41 and 2^52 and runs are 74 bits apart.
+     - Both cases in the model check, the datapath unit bench and the numeric
+       bench run.
+   * - 2
+     - Fills that lead commands overwrite loaded operands: A0, B0, C0, A1, B1,
+       C1 before the first command lets C1 overwrite C0.
+     - high
+     - Buffer states (empty, full, in use) and accumulator states (empty,
+       loaded, running, held, draining). A and B go only into an empty buffer
+       half and C only into an empty or draining accumulator.
+     - Bench run ``lead``.
+   * - 3
+     - Eight turned accumulator banks need 268.8 um of edge against a 115 um
+       corner.
+     - high
+     - Unrotated banks in four mirrored pairs on vertical pin channels, two rows
+       of two pairs.
+     - Floorplan check script, and the sign-off macros and placement checks.
+   * - 4
+     - Multiplier counts other than 16 break the budgets: at 32 a pass takes
+       32,768 cycles against 16,704, at 8 the write lands in cycle 18, and 12,
+       20, 24 and 28 give no whole-cycle step.
+     - medium
+     - 16 is the trial count. 32 would need a second product path and
+       three-input slot adds. 8 is excluded by latency.
+     - Synthesis record of the count, and the bench figures
+       ``step_latency_cycles`` and ``pass_cycles``.
+   * - 5
+     - c has no cycle in the limb shifter, which carries a product in every
+       cycle at one step every four cycles.
+     - medium
+     - A separate c aligner in cycle 2.
+     - Numeric cases with nonzero c at every offset 0 to 63.
+   * - 6
+     - A core reset alone after a mode write leaves the core in the default
+       mode while the ring reads back the written mode, and a four-cycle core
+       reset lets the core take a stale acknowledge.
+     - high
+     - Each reset is synchronized into the other domain, both halves of every
+       crossing are held in reset while either domain is, acknowledge
+       synchronizers reset to busy, status crosses continuously and mode is
+       sent again after either reset.
+     - Bench runs ``core_reset``, ``core_reset_short`` and ``ring_reset``,
+       each followed by ring reads.
+   * - 7
+     - A port accepts a transfer in the cycle its reset takes effect, so a fill
+       beat or command is lost.
+     - high
+     - Each ready output and ``res_valid`` is gated by its domain's local
+       synchronized reset.
+     - Bench check that no handshake completes during reset, and an access in
+       the first cycle after each reset.
+   * - 8
+     - Synchronous reset never reaches flip-flops behind a closed clock gate,
+       so a reset in mid-fill leaves the beat counter at its old value.
+     - high
+     - Every clock gate is open while its domain's synchronized reset is
+       asserted.
+     - Bench reset in mid-fill followed by a fill from word 0, gate-level
+       simulation from all ones and random starts, and the four-state reset
+       simulation.
+   * - 9
+     - Hold buffers on 1,824 live macro inputs need 530 to 665 um2 against a
+       cap of about 635 um2, and a flow SDC that holds ``scan_en`` at 1 leaves
+       shift paths without hold repair.
+     - medium
+     - HB delay cells allowed for hold repair, macros clocked about 30 ps ahead
+       of their input registers, ``scan_en`` and ``test_mode`` free in the
+       flow's SDC.
+     - Clock report of the hold-buffer share after the tree and after routing,
+       and sign-off slack in the shift mode.
+   * - 10
+     - The corner would hold 63 to 73% cells in its free area while the arms
+       are nearly empty.
+     - high
+     - Operand read muxes and registers in the arms, fill and C steering along
+       the west edge, the result skid buffer by the south pins, and the corner
+       at 55% or less before repair.
+     - Floorplan check script, density by region at placement.
+   * - 11
+     - The planned sizes of resolve and the exact accumulator were too low by
+       more than half.
+     - medium
+     - Estimates from bus widths (57,000 cells, S = 236 um trial), replaced by
+       the first synthesis.
+     - First synthesis count by unit in the run records.
+   * - 12
+     - Static drop exceeds 3% with one feed point per bump at 50 um, since the
+       macro clusters draw about 2.75 W/mm2.
+     - medium
+     - Bumps at 40 um or less per rail, each fed over its pad footprint on M9,
+       with M8 and M9 sized from the cluster density. The assumption is stated
+       in the power plan and the integration notes.
+     - Sign-off drop analysis with those sources.
+   * - 13
+     - Rotated banks get no dependable supply connection, because their M4
+       stripes run parallel to M5.
+     - medium
+     - Every macro unrotated (R0, or MY for the facing member of a pair).
+     - Floorplan check of macro orientation, and the sign-off grid and macros
+       checks.
+   * - 14
+     - With one registered ``fill_ready`` bit the tile can hang before a pass:
+       with both buffers full and the accumulator empty, ready is fixed before
+       ``fill_sel`` arrives, so either C0 is refused or an A2 beat is taken
+       ahead of it.
+     - high
+     - ``fill_ready`` has one registered bit for each of A, B and C, and a beat
+       may be withdrawn or changed while its bit is low.
+     - Bench run ``lead``, which switches ``fill_sel`` while the selected bit
+       is low.
+   * - 15
+     - A core reset of one to four cycles can fall between two ring clock
+       samples, so the ring never sends the mode word again and the two copies
+       disagree for good.
+     - high
+     - The synchronized core reset is stretched to 12 core cycles (three ring
+       periods) before it is sent to the ring domain, from a flip-flop, and
+       the core halves of the crossings stay in reset for the same time.
+     - Bench run ``core_reset_short``, with resets of one to four cycles at
+       several phases of the ring clock.
+   * - 16
+     - After a ring reset the node can take a payload byte for a frame header
+       and write the mode register with it.
+     - high
+     - Bit 7 of every ring byte marks the start of a frame. After reset the
+       node passes idle bytes until a marked byte arrives, so a frame whose
+       start falls in the reset is dropped whole.
+     - Bench run ``ring_reset``, with a frame in the first ring cycle after the
+       reset and payload bytes that look like headers.

@@ -1,0 +1,361 @@
+Soapberry-TC plan
+=================
+
+Soapberry-TC is one FP64 tensor core tile of an HPC GPU. Eight tiles sit in
+each of the GPU's 144 streaming multiprocessors (SMs). A tile computes
+D = A x B + C on 32 x 32 matrices of binary64 numbers in four-term steps, each
+rounded once and exact to the bit. It is one flat block in the ASAP7 kit at
+800 MHz, with about 50,000 standard cells and 24 SRAM macros, taken from
+Verilog RTL to a signed-off GDS. The ports, protocols and registers are given
+in the interface specification. This document gives the design behind them.
+
+Function
+--------
+
+A pass runs 8,192 steps. Step (s, i, j) rounds the exact value of
+``d[i][j] + a[i][4s]*b[4s][j] + ... + a[i][4s+3]*b[4s+3][j]`` to nearest even
+and writes it back to ``d[i][j]``. Steps are ordered with s outermost, then i,
+then j, so a step reads ``d[i][j]`` 1,024 steps after the previous step on that
+element wrote it, and no read-after-write hazard exists inside a pass. The
+reference model in ``model/`` applies exactly this order.
+
+Each 53-bit significand is split into four 14-bit slices. Sixteen unsigned
+14 x 14 multipliers form the 16 slice products of one binary64 product in a
+cycle, and a shifted adder tree reduces them at weights ``2^(14(m+n))`` to the
+106-bit product. This slice decomposition and the reduction tree follow the
+reference document *Hybrid Precision-Scalable Reduction Tree MACs* (sections 1
+to 3). Its truncated-mantissa early accumulation is not used, because results
+must be exact.
+
+Exact accumulator
+~~~~~~~~~~~~~~~~~
+
+The specification describes a window aligned to the step's maximum exponent
+with one sticky bit. That window is not exact when terms that fall out of it
+decide the rounding. For example, a = (1, 2^-53, -2^-300, 0) and
+b = (1, 1, 1, 0) with c = 0 round to 1 exactly, but the window gives
+1 + 2^-52. The design therefore keeps the slice multipliers and the shifted
+tree, and replaces the window with a limb-aligned exact accumulator of fixed
+latency.
+
+Each of the five terms (four products and c) is an integer significand M times
+``2^q``. Its absolute position ``P = q + 2148`` is never negative. The limb
+index is ``P div 64`` and the offset ``P mod 64``. A 106-bit product shifted by
+its offset spans at most three 64-bit limbs, and c at most two. Every product
+marks its three limbs and c its two, whatever the offset, so a step touches at
+most 14 limbs, and the top chunk of any term is below 2^41 (2^52 for c).
+
+The slot map gives every touched limb a slot, slot 0 being the highest, from
+a mask of touched limbs and a prefix count. Slots hold 68-bit signed partial
+sums (64 bits, three bits of growth for five terms, and a sign). At the step's
+first product the slots are loaded with c's two chunks, and each product then
+adds or subtracts its three chunks in one cycle. No carry moves between slots
+while they accumulate.
+
+A run is a set of consecutive touched limbs. The resolve stage turns each run
+into a two's complement value with one 896-bit carry-propagate add whose
+carries are cut at run boundaries. A run's top slot receives only top chunks,
+so its value stays below 2^54 times the weight of its top limb. Runs are
+separated by at least one untouched limb, so the highest nonzero run exceeds
+everything below it by at least 74 bits. The rounding needs only the exact
+value of that run and the sign of the rest: the stage finds the leading bit,
+takes 56 bits and a sticky bit, applies the rest's sign as a borrow, and rounds
+at the normal or the subnormal position.
+
+Units and pipeline
+------------------
+
+One module stands in each file of ``rtl/``. The multiplier count is the
+parameter ``MULTS``. Only 16 meets both the latency bound and the pass budget
+with one product path: at 32 a step every two cycles needs a second tree and
+limb shifter and three-input slot adds, and at 8 the fourth product leaves the
+tree in cycle 11 and the write lands after the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - fill port
+     - ``tc_fill_port``
+     - valid/ready, beat counters, A and B to the free buffer, C to the
+       accumulator banks
+   * - command port
+     - ``tc_cmd_port``
+     - valid/ready, decode, command queue of two
+   * - sequencer
+     - ``tc_sequencer``
+     - pass and step state, addresses, buffer ownership, drain and C-fill
+       interlock
+   * - operand buffers
+     - ``tc_operand_buffers``
+     - 16 SRAM wrappers, write steering, read muxes, operand registers
+   * - step pipeline
+     - ``tc_step_pipe``
+     - the arithmetic units below, in order
+   * - unpack
+     - ``tc_unpack``
+     - classify, hidden bit, exponent sums, limb index and offset
+   * - c aligner
+     - ``tc_c_align``
+     - c shifted by its offset into two chunks
+   * - slot map
+     - ``tc_slot_map``
+     - slots of the touched limbs, and runs
+   * - multiplier array
+     - ``tc_slice_mul_array``
+     - 16 unsigned 14 x 14 multipliers, two stages
+   * - product tree
+     - ``tc_product_tree``
+     - 16 slice products into one 106-bit product, two stages
+   * - limb shifter
+     - ``tc_limb_shift``
+     - registered shift by 0 to 63 into three chunks
+   * - exact accumulator
+     - ``tc_exact_acc``
+     - 14 slots of 68 bits, load and add
+   * - resolve
+     - ``tc_resolve``
+     - run carry resolve, run select, leading bit, extract, sticky
+   * - round and pack
+     - ``tc_round_pack``
+     - round to nearest even, subnormals, overflow, specials
+   * - accumulator banks
+     - ``tc_acc_banks``
+     - 8 SRAM wrappers, C-fill and result writes, c and drain reads
+   * - result port
+     - ``tc_result_port``
+     - drain order, skid buffer, valid/ready
+   * - ring
+     - ``tc_ring``
+     - ring node, register map, frame forwarding
+   * - crossings
+     - ``tc_mode_sync``, ``tc_status_sync``
+     - handshakes between the ring and core clocks
+   * - resets
+     - ``tc_reset_ctrl``
+     - reset synchronizers, the reset of each domain into the other, the
+       core reset stretch
+   * - wrappers
+     - ``tc_sram_sp_256x64``, ``tc_sram_1r1w_128x64``, ``tc_clock_gate``,
+       ``tc_sync``, ``tc_reset_sync``
+     - macros, clock gates, synchronizers
+
+Cycle 0 is the cycle that ends at the edge where the operand registers take
+the macro outputs. The macros sample the step's read one edge earlier, which
+the latency at the macro pins counts as the read.
+
+=========== ===============================================================
+Cycle       Stage
+=========== ===============================================================
+0           all eight operands and c are read and registered
+1           unpack, exponent sums, limb indices; product 0 enters the multipliers
+2           c aligner; slot map done
+1 to 5      products 0 to 3 in the multipliers (two stages each, one product a cycle)
+3 to 7      product tree (two stages)
+5 to 8      limb shifter, one product a cycle
+6 to 9      slot adds (c loaded with product 0)
+10          run carry resolve
+11          run select and leading bit
+12          extract, borrow and sticky
+13          round and pack, registered
+14          result presented to the accumulator bank, written at the cycle's end
+=========== ===============================================================
+
+The result is written 15 edges after the read edge, one below the bound of 16.
+A step starts every four cycles. Inside a pass the step pipeline never stalls
+and no step is replayed, so every step has the same latency.
+
+Memories
+--------
+
+============================ ====================== ===== ===============================================
+Instance group               Macro                  Count Use
+============================ ====================== ===== ===============================================
+A buffers 0 and 1, banks 0-3 ``fakeram_256x64``     8     ``a[i][k]`` in bank k mod 4, word 8i + k div 4
+B buffers 0 and 1, banks 0-3 ``fakeram_256x64``     8     ``b[k][j]`` in bank k mod 4, word 32(k div 4) + j
+accumulator banks 0-7        ``fakeregfile_128x64`` 8     ``d[i][j]`` in bank j mod 8, word 4i + j div 8
+============================ ====================== ===== ===============================================
+
+``fakeram_256x64`` is 16.72 x 42.0 um and ``fakeregfile_128x64`` is
+8.36 x 33.6 um. Every signal pin is on the left edge on M4, and the supply
+stripes are on M4. Both have only a typical timing view, so timing derates them
+by 10%. The project writes its own simulation models of both, because the
+kit's regfile model has the wrong ports and both kit models OR a write into
+the old word. The regfile's write mask is tied to all ones in its wrapper and
+both its clocks take the core clock.
+
+With this mapping a fill beat of A or B writes one word in all four banks of
+its buffer, and a C beat or result beat touches four of the eight accumulator
+banks at one word. A step reads one word in each of the eight operand banks
+and one accumulator bank. A drain reads D on the regfile read ports while the
+next C arrives on the write ports one beat behind, so no word is read and
+written at the same edge.
+
+Clocks, resets and modes
+------------------------
+
+=========== =============== =========================== =========
+Clock       Port            Functional                  Shift
+=========== =============== =========================== =========
+core clock  ``core_clk``    1.25 ns                     10 ns
+ring clock  ``ring_clk``    5.0 ns, asynchronous        10 ns
+=========== =============== =========================== =========
+
+The modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en``
+are held at 1 by case analysis and both clocks run at 10 ns. The core clock has
+40 ps of setup and 10 ps of hold uncertainty.
+
+Each domain has an active-low reset that enters through its own two-flop
+synchronizer. All flip-flops then use synchronous reset, because no ASAP7 scan
+flip-flop has a reset pin. Each ready output is gated by its domain's local
+synchronized reset, so nothing completes while the logic behind it is in
+reset. Every clock gate is open while its domain's synchronized reset is
+asserted, so gated flip-flops reach their reset values.
+
+The mode word crosses from ring to core and the status word from core to ring
+through request and acknowledge handshakes with two-flop synchronizers. Each
+reset is also synchronized into the other domain, and both halves of every
+crossing are held in reset while either domain is. Acknowledge synchronizers
+reset to busy. Status crosses continuously, and the ring sends the mode word
+again whenever either side leaves reset. The synchronized core reset is
+stretched to 12 core cycles (three ring periods) before it goes to the ring
+domain, because a shorter pulse can fall between two ring clock edges.
+
+Floorplan
+---------
+
+The outline is a square bounding box of side S with the northeast quarter
+removed for the SM's dispatch and issue logic. The core is the L-shaped
+remainder. Its three quarters are the west arm (northwest), the corner
+(southwest) and the south arm (southeast), and the notch corner is the point
+(S/2, S/2).
+
+The side follows from 50% utilization of the L-shaped core by standard cells,
+taps and macros. The 24 macros take 13,483 um2 (16 x 702.2 plus 8 x 280.9). With
+the planned 7,400 um2 of standard cells after scan, the L needs
+(13,483 + 7,400) / 0.5 = 41,770 um2, so S = sqrt(41,770 / 0.75) = 236 um, with
+quarters of 118 um. This trial value is replaced by the scan-inserted netlist
+at RTL freeze, which fixes the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Reason
+   * - west arm
+     - the 8 A banks in two rows of four, mirrored pairs facing two vertical
+       pin channels, with their write registers, read muxes and the A
+       operand registers at the arm's south end
+     - A fill enters from the west edge, and A operands run south into the
+       corner
+   * - south arm
+     - the 8 B banks laid out as in the west arm, with the B operand registers
+       at the arm's west end
+     - B operands run west into the corner
+   * - corner, northeast
+     - unpack, slot map, c aligner, multiplier array
+     - nearest both operand registers and the notch
+   * - corner, middle
+     - product tree, limb shifter, exact accumulator, resolve, round
+     - the datapath flows from the notch corner towards the southwest
+   * - corner, south edge
+     - the 8 accumulator banks in four mirrored pairs on their own vertical pin
+       channels, two rows of two pairs (about 61 x 75 um), with the result
+       skid buffer and output registers between them and the south pins
+     - c reads and result writes stay next to round and pack, and results
+       leave south
+   * - west edge
+     - fill port registers and C steering in a strip along the edge
+     - C goes south to the accumulator banks
+   * - notch corner
+     - sequencer, command port, ring
+     - command and ring pins face dispatch
+
+Pins: the fill port and ``core_rst_n`` are on the west edge with ``core_clk``
+at its midpoint. The command port is on the notch's west-facing edge and the
+ring on its north-facing edge. The result port is on the south edge, and the
+test and scan ports are on the outer north edge of the west arm.
+
+The wide buses (448 bits of slice products, 192 bits of shifted chunks and the
+896-bit slot file) stay inside the corner and never fold round the notch. Every
+macro is unrotated (R0, or MY for the facing member of a pair), so that its
+horizontal M4 supply stripes cross the M5 straps. Macros sit on the
+manufacturing grid with halos of at least 2 um and channels wide enough for
+their pin buses and for hold buffers on their inputs. Soft blockages keep
+placement out of the channel mouths. The corner holds only the arithmetic and
+stays at 55% or less of its free area before repair.
+
+Power grid
+----------
+
+Signals use M1 to M7. The block grid has M1 and M2 rails, M5 and M6 straps over
+the whole core, and M7 straps. M8 and M9 carry the SM's grid, which the block
+draws over its own area and exports as its supply pins on M9. Macro grids join
+each macro's M4 supply stripes from M5.
+
+The drop limit is 3% of 0.7 V (21 mV) on each of VDD and VSS at the typical
+corner. The macros are taken at 3 mW for each 256 x 64 and 2 mW for each
+128 x 64, 64 mW in all, added to the workload's power. Both figures are
+estimates from abstract models. The macro clusters draw about 2.75 W/mm2, so
+the grid is sized from the cluster density and not from the block average.
+The drop is analysed with the SM's bumps as feed points, at a pitch of 40 um or
+less for each rail, each fed over its pad footprint on M9. This pitch is an
+assumption on the SM grid, which the integration notes repeat. Whole straps
+are never taken as the feed. In a hierarchy the drop limit is shared between
+the levels, since their drops add, so the SM owner must leave the block its
+3%.
+
+Clock tree
+----------
+
+The core clock enters at the west midpoint and runs on a trunk on M6 and M7
+with double width and spacing to the notch corner, where it branches to the
+west arm, the corner and the south arm. Clock wires are estimated on M5. The
+24 macro clock pins are taken off the tree builder's macro tree and hung on
+the register tree, so that their arrival follows the flip-flops. The targets
+are an insertion delay of at most 350 ps and a skew of at most 80 ps over all
+flip-flops and macro clock pins, counting each macro's internal clock latency
+(zero in these views, which the clock reports state).
+
+Hold buffers must stay under 10% of the standard-cell area. This binds on the
+macro input paths: 1,824 live macro inputs (the 512 write-mask pins are tied)
+each need about 50 ps of hold. To keep within it, the macros are clocked about
+30 ps ahead of their input registers (inside the skew target), hold repair may
+use the kit's HB delay cells, and the flow's SDC leaves ``scan_en`` and
+``test_mode`` free so that shift paths get hold repair too. The ring clock has
+its own small tree from the notch edge.
+
+DFT
+---
+
+Every flip-flop is a scan flip-flop. Synthesis maps to DFFHQN, which a database
+script swaps for SDFH after the floorplan. The flip-flops are stitched by
+location after the first global placement into 16 core chains and one ring
+chain of balanced length, and no chain mixes clocks. Clock gates are the kit's
+ICG cells behind ``tc_clock_gate``, with the test enable on ``scan_en``. SDFH
+has only an inverting output, so chains invert, which the shift simulation
+accounts for. A reset synchronizer's first stage is never a chain end.
+
+Budgets
+-------
+
+=============== ==========================================================
+Item            Budget
+=============== ==========================================================
+standard cells  about 50,000 (the plan's own estimate is 57,000); the limit
+                setting is 100,000, and synthesis may hold 150,000
+utilization     50% at freeze over the whole L, which sets the outline; the
+                corner at 55% or less of its free area before repair
+setup           SS, 5% OCV, 40 ps uncertainty, met after routing; placed
+                slack within 5% of the period (-62 ps) at the trial netlist
+hold            SS and FF, 10 ps uncertainty
+SLVT            at most 28% of cells; LVT unrestricted
+step latency    at most 16 cycles at the macro pins, 15 by design
+pass            32,768 cycles of steps; at most 320 cycles of overhead per pass
+                (a drain of 256 beats, the pipeline and port latencies)
+hold buffers    at most 10% of standard-cell area
+static drop     3% per rail
+=============== ==========================================================
