@@ -209,8 +209,8 @@ changed as follows:
   register when its third byte arrives.
 * A byte with bit 7 = 1 always starts a new frame, and a byte with bit 7 = 0
   and bit 6 = 0 in place of a data byte ends the frame. Either way the frame is
-  cut short, and a cut-short write changes no register. The byte that ends a
-  frame leaves as ``0x00``. This is how a frame cut by the reset of a node
+  cut short, and a cut-short write changes no register. An unmarked byte that
+  ends a frame leaves as ``0x00``, and a start byte begins the next frame. This is how a frame cut by the reset of a node
   upstream, which then sends idle bytes, is dropped.
 * Outside a frame every byte with bit 7 = 0 leaves as ``0x00``.
 * After a ring reset the tile passes idle bytes until the next start byte. A
