@@ -213,9 +213,11 @@ changed as follows:
   ends a frame leaves as ``0x00``, and a start byte begins the next frame. This is how a frame cut by the reset of a node
   upstream, which then sends idle bytes, is dropped.
 * Outside a frame every byte with bit 7 = 0 leaves as ``0x00``.
-* After a ring reset the tile passes idle bytes until the next start byte. A
-  frame whose first byte arrives while the ring side is in reset is therefore
-  dropped whole, its other bytes leaving as idle bytes.
+* After a ring reset the tile passes idle bytes until the next start byte. The
+  ring side leaves reset at the second rising edge of ``ring_clk`` after
+  ``ring_rst_n`` rises. A start byte sampled at that edge or earlier is
+  dropped with its frame, whose other bytes leave as idle bytes, and one
+  sampled at the third edge or later is taken.
 
 ======== =========== ======== ======================================================
 Register Access      Reset    Content
@@ -233,7 +235,7 @@ done = 1.
 Status Meaning
 ====== ===========================================================================
 0      busy: a pass is running
-1      held: the accumulator holds a D kept by HOLD
+1      held: the accumulator holds a D kept by HOLD, and no pass is running
 2      queued: the command queue is not empty
 3      error: a command was dropped since the core reset (unknown opcode, or ACC
        without a held D)
