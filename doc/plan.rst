@@ -236,8 +236,9 @@ The side follows from 50% utilization of the L-shaped core by standard cells,
 taps and macros. The 24 macros take 13,483 um2 (16 x 702.2 plus 8 x 280.9). With
 the planned 7,400 um2 of standard cells after scan, the L needs
 (13,483 + 7,400) / 0.5 = 41,770 um2, so S = sqrt(41,770 / 0.75) = 236 um, with
-quarters of 118 um. This trial value is replaced by the scan-inserted netlist
-at RTL freeze, which fixes the outline.
+quarters of 118 um. The first scan-inserted netlist (34,600 cells) fills the L
+to 49% at this side (run place-1), so the trial value stands until RTL freeze,
+when the scan-inserted netlist fixes the outline.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +346,8 @@ Budgets
 =============== ==========================================================
 Item            Budget
 =============== ==========================================================
-standard cells  about 50,000 (the plan's own estimate is 57,000); the limit
+standard cells  about 35,000 after synthesis at MULTS = 16 (run synth-1),
+                against the specification's estimate of 50,000; the limit
                 setting is 100,000, and synthesis may hold 150,000
 utilization     50% at freeze over the whole L, which sets the outline; the
                 corner at 55% or less of its free area before repair

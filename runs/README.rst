@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run that reached the stage shown. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 40 ps of setup uncertainty, in ps.
+Hold is at the fast corner. Area is the standard-cell area in um2 without the
+macros. A dash means the stage did not give the figure. The record of each
+run that decided something is in this folder under the run's name.
+
+============ ================== ======= ======= ====== ======== ===== ======= =========
+Run          Stage reached      WNS     TNS     Hold   Overflow DRC   Area    Commit
+============ ================== ======= ======= ====== ======== ===== ======= =========
+synth-1      synthesis          -75     -2,504  \-     \-       \-    5,056   2dfc951
+place-1      detailed placement -4.9    -27.3   \-     \-       \-    \-      2dfc951
+============ ================== ======= ======= ====== ======== ===== ======= =========
+
+The synthesis slack is the synthesizer's own figure with ideal clocks and
+wires estimated by fan-out, before any repair. Its layout estimate met the
+period by 11 ps.
