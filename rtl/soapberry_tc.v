@@ -283,7 +283,7 @@ module soapberry_tc #(
         .result_tag(result_tag)
     );
 
-    // Scan chains are stitched after placement
+    // Tie off the scan outputs until the chains are stitched after placement
     assign scan_out = 17'd0;
 
 endmodule

@@ -37,9 +37,9 @@ module tc_sequencer (
 
     localparam [12:0] LAST_STEP = 13'd8191;
 
-    // Edges from a step's issue to the read of its operands and to the
-    // write of its result: two register stages before the macros, 15
-    // cycles from read to write.
+    // Count edges from the issue of the last step
+    // Its operands are read two edges after the issue, behind the request
+    // registers next to the banks, and its result is written 15 edges later.
     localparam [4:0] TAIL_READ = 5'd2;
     localparam [4:0] TAIL_WRITE = 5'd17;
 
