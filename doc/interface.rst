@@ -39,8 +39,13 @@ Port                      Dir    Width  Clock       Use
 ``scan_out``              out    17     both        scan chain outputs
 ========================= ====== ====== =========== ==========================================
 
-Every input is registered next to its pin and every output comes from a
-register, so each port adds one cycle of latency on its way in or out.
+Every output comes from a register, gated only by the local reset. The data
+inputs (``fill_data``, ``cmd_data``) are registered next to their pins. The
+handshake inputs (``fill_valid``, ``fill_sel``, ``cmd_valid``, ``res_ready``)
+also reach the ready, count and output registers through two or three gates,
+because a ready bit must stay high until its beat is taken and ``res_data``
+must move on right after a transfer. Both kinds of path are timed against the
+port budgets.
 
 Function
 --------

@@ -275,6 +275,10 @@ when the scan-inserted netlist fixes the outline.
      - sequencer, command port, ring
      - command and ring pins face dispatch
 
+Every output port comes from a register and every data input is registered
+next to its pins. The handshake inputs also feed their ready, count and output
+registers through two or three gates, which the port budgets cover.
+
 Pins: the fill port and ``core_rst_n`` are on the west edge with ``core_clk``
 at its midpoint. The command port is on the notch's west-facing edge and the
 ring on its north-facing edge. The result port is on the south edge, and the
