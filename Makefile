@@ -20,7 +20,7 @@ FORCE:
 # Sign-off
 SIGNOFF_CONFIG := signoff/soapberry_tc.toml
 SIGNOFF_CORES ?= 8
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,goals,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,goals,coverage,mutants
 
 .PHONY: signoff-function signoff-early signoff ci
 

@@ -1,6 +1,6 @@
 # Soapberry-TC sign-off configuration
 
-include = "signoff/soapberry_tc.limits.toml"
+include = ["signoff/soapberry_tc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
