@@ -1,0 +1,72 @@
+# Layout checks on Poppy and OpenROAD
+
+# Inputs
+# The checks read the final layout by default. CHECK_STAGE=placed points them
+# at the placed design instead.
+CHECK_STAGE ?= final
+CHECK_NETLIST ?= $(BUILD)/pnr/$(CHECK_STAGE).v
+CHECK_DEF ?= $(BUILD)/pnr/$(CHECK_STAGE).def
+CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.json
+CHECK_SPEF ?=
+CHECK_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/slow.spef
+CHECK_FLOW_SPEF ?= $(BUILD)/pnr/results/asap7/$(TOP)/base/6_final.spef
+CHECKS_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
+
+CHECK_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps
+CHECK_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MACRO_MODELS := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v
+CHECK_GATE_FILES = -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS) $(CHECKS_DIR)/cell_flavors.v) \
+    $(CHECK_MACRO_MODELS) $(CHECK_NETLIST)
+CHECK_RTL_FILES = $(addprefix -v ,$(CHECK_CELL_MODELS)) $(CHECK_MACRO_MODELS) $(RTL_FILES)
+
+.PHONY: check-scan check-reset-x check-clocks
+
+# Give the LVT and SLVT cells a model
+define check_cell_flavors
+	@test -n "$(CHECK_CELL_MODELS)" || { echo "$@: no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_flavors.py --out $(CHECKS_DIR)/cell_flavors.v $(CHECK_CELL_MODELS)
+endef
+
+# Shift every scan chain of the netlist
+check-scan:
+	@test -f $(CHECK_NETLIST) || { echo "check-scan: $(CHECK_NETLIST) is missing (CHECK_STAGE=placed reads the placed netlist)"; exit 1; }
+	$(check_cell_flavors)
+	python3 tests/scan/chain_table.py --chains $(CHECK_CHAINS) --out $(CHECKS_DIR)/scan/scan_chains.svh
+	$(CHECK_SIM) --top scan_shift_tb +incdir+$(CHECKS_DIR)/scan $(CHECK_GATE_FILES) tests/scan/scan_shift_tb.sv \
+	    $(CHECK_SCAN_ARGS) 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+	@grep -qE "^scan_shift_tb: [0-9]+ passed, 0 failed$$" $(CHECKS_DIR)/scan_shift.log
+
+# Release both resets from unknown state, on the RTL and on the netlist
+check-reset-x:
+	@test -f $(CHECK_NETLIST) || { echo "check-reset-x: $(CHECK_NETLIST) is missing (CHECK_STAGE=placed reads the placed netlist)"; exit 1; }
+	$(check_cell_flavors)
+	@failed=0; \
+	for kind in rtl netlist; do \
+	    if [ $$kind = rtl ]; then files="$(CHECK_RTL_FILES)"; else files="$(CHECK_GATE_FILES)"; fi; \
+	    log=$(CHECKS_DIR)/reset_x_$$kind.log; \
+	    echo "check-reset-x: $$kind"; \
+	    if $(CHECK_SIM) --top reset_x_tb $$files tests/reset/reset_x_tb.sv $(CHECK_RESET_ARGS) > $$log 2>&1; then :; fi; \
+	    grep -E "^(PASS|FAIL) |^reset_x_tb: [0-9]+ passed|rror" $$log | sed 's/^/  /' || true; \
+	    grep -qE "^reset_x_tb: [0-9]+ passed, 0 failed$$" $$log || failed=$$((failed + 1)); \
+	done; \
+	echo "check-reset-x: $$((2 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Report clock arrival, skew, hold buffers, SLVT and utilization
+# The final layout takes the sign-off SPEF when it is newer than the DEF, since
+# an older one belongs to an earlier layout, and else the flow's own SPEF.
+check-clocks:
+	@test -f $(CHECK_DEF) || { echo "check-clocks: $(CHECK_DEF) is missing (CHECK_STAGE=placed reads the placed layout)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@spef="$(CHECK_SPEF)"; \
+	if [ -z "$$spef" ] && [ "$(CHECK_STAGE)" = final ]; then \
+	    if [ -f $(CHECK_SIGNOFF_SPEF) ] && [ $(CHECK_SIGNOFF_SPEF) -nt $(CHECK_DEF) ]; then \
+	        spef=$(CHECK_SIGNOFF_SPEF); \
+	    elif [ -f $(CHECK_FLOW_SPEF) ]; then \
+	        spef=$(CHECK_FLOW_SPEF); \
+	    fi; \
+	fi; \
+	scripts/clock_report.tcl --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
+	    --json $(CHECKS_DIR)/clock_report.json \
+	    $(CHECK_CLOCK_ARGS) 2>&1 | tee $(CHECKS_DIR)/clock_report.log | grep -v '^\[INFO'
