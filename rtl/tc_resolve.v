@@ -16,7 +16,7 @@ module tc_resolve (
   input  wire               zero_negative,
   output reg                pack_valid,
   output reg  [9:0]         pack_tag,
-  output reg  [55:0]        pack_window,
+  output reg  [54:0]        pack_window,
   output reg  [11:0]        pack_exponent,
   output reg                pack_sign,
   output reg                pack_sticky,
@@ -498,7 +498,7 @@ module tc_resolve (
   // Register the round inputs
   always @(posedge extract_clk) begin
     pack_tag <= selected_tag;
-    pack_window <= window;
+    pack_window <= window[54:0];
     pack_exponent <= exponent;
     pack_sign <= selected_sign;
     pack_sticky <= selected_rest | ~low_zero;

@@ -6,7 +6,7 @@ module tc_round_pack (
   input  wire        scan_en,
   input  wire        pack_valid,
   input  wire [9:0]  pack_tag,
-  input  wire [55:0] pack_window,
+  input  wire [54:0] pack_window,
   input  wire [11:0] pack_exponent,
   input  wire        pack_sign,
   input  wire        pack_sticky,

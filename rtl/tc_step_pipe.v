@@ -224,7 +224,7 @@ module tc_step_pipe #(
   // Resolve the runs in t+9..t+11
   wire        pack_valid;
   wire [9:0]  pack_tag;
-  wire [55:0] pack_window;
+  wire [54:0] pack_window;
   wire [11:0] pack_exponent;
   wire        pack_sign;
   wire        pack_sticky;

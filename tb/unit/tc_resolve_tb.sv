@@ -25,7 +25,7 @@ module tc_resolve_tb;
 
   wire                   pack_valid;
   wire [9:0]             pack_tag;
-  wire [55:0]            pack_window;
+  wire [54:0]            pack_window;
   wire [11:0]            pack_exponent;
   wire                   pack_sign;
   wire                   pack_sticky;
