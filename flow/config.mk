@@ -58,10 +58,24 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Clock tree
+# Clock nets above the leaves route on M6 and M7, the trunk with its own rule.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(wildcard $(PROJECT_DIR)/flow/post_cts.tcl)
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Timing repair
+# Hold is repaired at both corners with some margin, which the HB delay
+# cells supply cheaply.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
+# Signals may use M1 to M7, but the router is kept off M1, which holds the
+# cell pins. With M1 open it took ten times as long and left six violations
+# at the accumulator banks' pins.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Reports and finish
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

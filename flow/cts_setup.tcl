@@ -1,0 +1,109 @@
+# Clock tree setup
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the tree
+# Each macro gets a clock buffer beside its pins, fed through a lead buffer
+# whose input joins the register sinks. The tree builder balances the
+# whole chain with the flip-flops, and cts_finish.tcl takes the lead buffer
+# out again, so the macro is clocked about one buffer delay ahead of its
+# input registers.
+set macro_cell [$db findMaster BUFx12f_ASAP7_75t_R]
+set lead_cell [$db findMaster BUFx2_ASAP7_75t_R]
+set offset [expr {int(1.5 * $units)}]
+set ::macro_clock_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set index [llength $::macro_clock_buffers]
+    set clock_net [[lindex $pins 0] getNet]
+    set buffer [odb::dbInst_create $block $macro_cell macro_clock_$index]
+    set lead [odb::dbInst_create $block $lead_cell macro_clock_${index}_lead]
+    set buffered [odb::dbNet_create $block macro_clock_net_$index]
+    set led [odb::dbNet_create $block macro_lead_net_$index]
+    $buffered setSigType CLOCK
+    $led setSigType CLOCK
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm Y] connect $buffered
+    [$buffer findITerm A] connect $led
+    [$lead findITerm Y] connect $led
+    [$lead findITerm A] connect $clock_net
+
+    # Place both in the pin channel
+    set box [[lindex $pins 0] getBBox]
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * $offset}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setLocation $x $y
+    $lead setLocation [expr {$x + $side * $offset}] $y
+    $buffer setPlacementStatus PLACED
+    $lead setPlacementStatus PLACED
+    lappend ::macro_clock_buffers [list [$inst getName] [$buffer getName] [$lead getName] \
+        [[[lindex $pins 0] getMTerm] getName]]
+}
+puts "cts_setup: buffered the clock pins of [llength $::macro_clock_buffers] macros"
+
+# Build the core clock trunk
+# A root buffer beside the west pin drives the trunk to the notch corner,
+# where a second buffer takes every sink. Both are dont_touch, so the tree
+# builder keeps them and builds the branches below the notch corner.
+set die [$block getDieArea]
+set half [expr {[$die dx] / 2}]
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks [$clock_net getITerms]
+set trunk_cell [$db findMaster BUFx16f_ASAP7_75t_R]
+
+set root [odb::dbInst_create $block $trunk_cell core_clk_trunk_root]
+set branch [odb::dbInst_create $block $trunk_cell core_clk_trunk_branch]
+set trunk [odb::dbNet_create $block core_clk_trunk]
+set branches [odb::dbNet_create $block core_clk_branch]
+$trunk setSigType CLOCK
+$branches setSigType CLOCK
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $branches
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $trunk
+[$branch findITerm A] connect $trunk
+[$branch findITerm Y] connect $branches
+
+# Place the trunk buffers
+# The notch corner of the core lies one margin inside the die's midpoint.
+# The branch buffer sits 2.5 um further in, and the legalizer snaps both.
+set margin [expr {[[$block getCoreArea] xMin] - [$die xMin]}]
+set inset [expr {int(2.5 * $units)}]
+$root setLocation [expr {$margin + $units / 2}] [expr {$half - $units}]
+$branch setLocation [expr {$half - $margin - $inset}] [expr {$half - $margin - $inset}]
+$root setPlacementStatus PLACED
+$branch setPlacementStatus PLACED
+global_connect
+
+# Keep the hand-placed clock cells through the tree builder
+set_dont_touch [get_cells {core_clk_trunk_root core_clk_trunk_branch macro_clock_*}]
+set_dont_touch [get_nets core_clk_trunk]
+puts "cts_setup: trunk from core_clk to the notch corner drives [llength $sinks] sinks"
+
+# Rule for the trunk
+# M6 and M7 allow only the widths of their width table (0.032, 0.16 um and
+# up), and the router draws wider rules at the least width, so the trunk
+# keeps the normal width at double spacing.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
