@@ -7,9 +7,10 @@ PNR_NETLIST ?= build/synth/soapberry_tc.v
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE := /usr/local/bin/laypnr
 PNR_VIEWER ?= openroad
-PNR_THREADS := 4
+PNR_THREADS := 8
 
 PNR_RESULTS = $(PNR_DIR)/results/asap7/soapberry_tc/base
+PNR_LOGS = $(PNR_DIR)/logs/asap7/soapberry_tc/base
 PNR_TOOL_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -n 1)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -18,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(PNR_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(PNR_THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST))
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+	CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # Stages
 # A stage reruns when the hash of its inputs differs from the one that its
@@ -65,7 +67,34 @@ pnr_export_inputs = $(PNR_ROOT)/flow/report_placed.tcl $(PNR_ROOT)/flow/layout_i
 pnr_export_steps = pnr-write-placed
 pnr_export_output = $(PNR_DIR)/placed.def
 
-PNR_STAGES = netlist floorplan macros taps grid global resize detail export
+# Clock tree, with the tree builder's own limits on skew and sink slew
+PNR_CTS_ARGS = -max_skew 40 -max_slew 60
+
+pnr_cts_after = detail
+pnr_cts_inputs = $(PNR_ROOT)/flow/cts_setup.tcl $(PNR_ROOT)/flow/cts_finish.tcl $(PNR_ROOT)/flow/post_cts.tcl \
+	$(PNR_ROOT)/flow/report_stage.tcl
+pnr_cts_steps = do-4_1_cts do-4_cts pnr-tree-sdc.4_cts pnr-report.cts
+pnr_cts_output = $(PNR_RESULTS)/4_cts.odb
+
+pnr_global_route_after = cts
+pnr_global_route_steps = do-5_1_grt pnr-tree-sdc.5_1_grt pnr-report.global_route
+pnr_global_route_output = $(PNR_RESULTS)/5_1_grt.odb
+
+pnr_detail_route_after = global_route
+pnr_detail_route_steps = do-5_2_route pnr-route-summary
+pnr_detail_route_output = $(PNR_RESULTS)/5_2_route.odb
+
+pnr_fill_after = detail_route
+pnr_fill_inputs = $(PNR_ROOT)/flow/check_fill.tcl
+pnr_fill_steps = do-5_3_fillcell do-5_route do-5_route.sdc pnr-check-fill
+pnr_fill_output = $(PNR_RESULTS)/5_route.odb
+
+pnr_final_after = fill
+pnr_final_inputs = $(PNR_ROOT)/flow/final_rc.tcl $(PNR_ROOT)/flow/layout_image.tcl
+pnr_final_steps = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report pnr-report.final do-gds pnr-write-final
+pnr_final_output = $(PNR_DIR)/final.gds
+
+PNR_STAGES = netlist floorplan macros taps grid global resize detail export cts global_route detail_route fill final
 
 define pnr_stage
 $(PNR_DIR)/$(1).hash: $(if $(pnr_$(1)_after),$(PNR_DIR)/$(pnr_$(1)_after).hash,$(PNR_NETLIST)) pnr-force
@@ -85,15 +114,28 @@ endef
 
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
-.PHONY: floorplan place layout-image check-floorplan pnr-force pnr-read-netlist pnr-write-placed
+.PHONY: floorplan place cts route final pnr layout-image layout-picture check-floorplan pnr-force \
+	pnr-read-netlist pnr-write-placed pnr-route-summary pnr-check-fill pnr-write-final
 
 floorplan: $(PNR_DIR)/grid.hash
 
 place: $(PNR_DIR)/export.hash
 
+cts: $(PNR_DIR)/cts.hash
+
+route: $(PNR_DIR)/fill.hash
+
+final: $(PNR_DIR)/final.hash
+
+pnr: $(PNR_DIR)/export.hash $(PNR_DIR)/final.hash
+
 # Shrink the picture for the documents
 layout-image: $(PNR_DIR)/export.hash
 	magick $(PNR_DIR)/layout_placed_full.png -resize 50% -colors 64 $(PNR_ROOT)/doc/layout_placed.png
+
+# Shrink the routed picture for the documents
+layout-picture: $(PNR_DIR)/final.hash
+	magick $(PNR_DIR)/layout_full.png -resize 900x900 -colors 64 $(PNR_ROOT)/doc/layout.png
 
 check-floorplan: $(PNR_DIR)/export.hash
 	python3 $(PNR_ROOT)/scripts/check_floorplan.py --def $(PNR_DIR)/placed.def \
@@ -132,3 +174,51 @@ pnr-write-placed:
 	    --eval 'pnr-image: ; $(PNR_VIEWER) -no_init -no_splash -exit $(PNR_ROOT)/flow/layout_image.tcl' pnr-image \
 	    > $(PNR_DIR)/layout_image.log 2>&1
 	grep -A4 "^Startpoint\|^wns\|^tns\|worst slack\|Design area" $(PNR_DIR)/report_placed.log | head -40
+
+# Constraints after the tree
+# From the tree on, the wrapper sets clock_tree_built, so that the port
+# budgets count from the registers' mean clock arrival.
+pnr-tree-sdc.%:
+	{ echo "set ::clock_tree_built 1"; echo "source $(PNR_ROOT)/constraints/soapberry_tc.flow.sdc"; } \
+	    > $(PNR_RESULTS)/$*.sdc
+
+# Report a stage
+pnr_report_odb.cts = 4_cts.odb
+pnr_report_odb.global_route = 5_1_grt.odb
+pnr_report_odb.final = 6_final.odb
+pnr_report_sdc.cts = 4_cts.sdc
+pnr_report_sdc.global_route = 5_1_grt.sdc
+pnr_report_sdc.final = 6_final.sdc
+pnr-report.%:
+	cd $(PNR_DIR) && $(ORFS) PNR_DIR=$(PNR_DIR) REPORT_STAGE=$* \
+	    REPORT_ODB=$(pnr_report_odb.$*) REPORT_SDC=$(pnr_report_sdc.$*) \
+	    --eval 'pnr-report: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/report_stage.tcl' pnr-report \
+	    > $(PNR_DIR)/report_$*.log 2>&1
+	grep "^report_stage\|^worst slack\|^tns" $(PNR_DIR)/report_$*.log
+
+# Summarize the routers' results
+pnr-route-summary:
+	grep -h "GRT-9038\|GRT-9010" $(PNR_LOGS)/5_1_grt.log | tail -1
+	grep -h "Number of violations" $(PNR_LOGS)/5_2_route.log | tail -1
+	grep -h "DRT-9910\|Total wire length =" $(PNR_LOGS)/5_2_route.log | tail -1
+
+# Check that fill covers every row
+pnr-check-fill:
+	cd $(PNR_DIR) && $(ORFS) PNR_DIR=$(PNR_DIR) CHECK_ODB=$(PNR_RESULTS)/5_route.odb \
+	    --eval 'pnr-fill: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/check_fill.tcl' pnr-fill \
+	    > $(PNR_DIR)/check_fill.log 2>&1 || { tail -5 $(PNR_DIR)/check_fill.log; exit 1; }
+	tail -1 $(PNR_DIR)/check_fill.log
+
+# Write the sign-off inputs and the routed picture
+pnr-write-final:
+	cd $(PNR_DIR) && $(ORFS) ODB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(PNR_DIR)/final.def \
+	    --eval 'pnr-def: ; $$(OPENROAD_CMD) $$(SCRIPTS_DIR)/write_def.tcl' pnr-def \
+	    > $(PNR_DIR)/final_def.log 2>&1
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_DIR)/final.odb
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
+	cd $(PNR_DIR) && $(ORFS) PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen \
+	    LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_IMAGE=$(PNR_DIR)/layout_full.png \
+	    --eval 'pnr-image: ; $(PNR_VIEWER) -no_init -no_splash -exit $(PNR_ROOT)/flow/layout_image.tcl' pnr-image \
+	    > $(PNR_DIR)/layout_final_image.log 2>&1
+	ls -l $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
