@@ -32,6 +32,22 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
+# Whole sign-off from the RTL to the GDS, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did.
+signoff:
+	$(MAKE) --no-print-directory final
+	python3 scripts/power_sources.py --def $(BUILD)/pnr/final.def --out $(BUILD)/power_sources.toml
+	cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml || \
+	    { echo "signoff/power_sources.toml differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed=$$((failed + 1)); \
+	for check in check-scan check-reset-x check-clocks check-floorplan; do \
+	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 5 steps failed"; \
+	[ $$failed -eq 0 ]
+
 # Continuous integration
 ci:
 	scripts/ci.sh
