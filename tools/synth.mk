@@ -23,7 +23,7 @@ define renew_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: synth eqcheck-synth eqcheck-placed
+.PHONY: synth equiv-synth equiv-placed
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
@@ -37,8 +37,8 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_DIR)/inputs.sha256
 	PLATFORM_DIR=$(SYNTH_PLATFORM) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCE_SDC) $(MULTS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@touch $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-eqcheck-synth: $(EQCHECK_DIR)/synth/passed
-	@echo "eqcheck-synth: $(SYNTH_NETLIST) equals the RTL ($(EQCHECK_DIR)/synth/work/eqcheck.log)"
+equiv-synth: $(EQCHECK_DIR)/synth/passed
+	@echo "equiv-synth: $(SYNTH_NETLIST) equals the RTL ($(EQCHECK_DIR)/synth/work/eqcheck.log)"
 
 $(EQCHECK_DIR)/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call renew_hash,$(call input_hash,$(SYNTH_NETLIST) $(EQCHECK_INPUTS),$(shell eqcheck --version)))
@@ -48,8 +48,8 @@ $(EQCHECK_DIR)/synth/passed: $(EQCHECK_DIR)/synth/inputs.sha256
 	tools/eqcheck/run.sh synth $(@D)/work $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/liberty.txt $(TOP) $(MULTS) $(RTL_FILES)
 	@touch $@
 
-eqcheck-placed: $(EQCHECK_DIR)/placed/passed
-	@echo "eqcheck-placed: $(PLACED_NETLIST) equals the RTL ($(EQCHECK_DIR)/placed/work/eqcheck.log)"
+equiv-placed: $(EQCHECK_DIR)/placed/passed
+	@echo "equiv-placed: $(PLACED_NETLIST) equals the RTL ($(EQCHECK_DIR)/placed/work/eqcheck.log)"
 
 $(EQCHECK_DIR)/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call renew_hash,$(call input_hash,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_INPUTS),$(shell eqcheck --version)))
