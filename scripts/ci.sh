@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-for name in ${CI_STEPS:-check-model unit-tests signoff-function place eqcheck-placed signoff-early check-floorplan}; do
+for name in ${CI_STEPS:-check-model unit-tests signoff-function place equiv-placed signoff-early check-floorplan}; do
     step "$name"
 done
 
