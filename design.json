@@ -54,7 +54,9 @@
       "+test=core_reset",
       "+test=core_reset_short",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=run_change",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,8 +2,8 @@
 
 import random
 
-from tc_model import (CANONICAL_NAN, NEGATIVE_INFINITY, POSITIVE_INFINITY, SIGN_BIT, decode,
-                      position, step)
+from tc_model import (AXIS_BIAS, CANONICAL_NAN, MASK64, NEGATIVE_INFINITY, POSITIVE_INFINITY,
+                      SIGN_BIT, decode, position, step)
 
 FOLLOW = None
 
@@ -48,8 +48,8 @@ X_NEXT = X + 1
 MAX_MANTISSA = (1 << 53) - 1
 
 
-def corner(name, d, a, b, expected=None):
-    return {'name': name, 'd': d, 'a': list(a), 'b': list(b), 'expected': expected}
+def corner(name, d, a, b, expected=None, last=False):
+    return {'name': name, 'd': d, 'a': list(a), 'b': list(b), 'expected': expected, 'last': last}
 
 
 def pad(values, fill=POSITIVE_ZERO):
@@ -281,8 +281,70 @@ def offset_corners():
     return chains
 
 
+# Slot file corners
+#
+# A zero product still marks the three limbs from its position, which for
+# 0 x 2^n is limb (n + 1022) div 64. Zero products over limbs 25 to 33 fill
+# the top slots with zeros and push the real terms down the slot file, where
+# their run is still the one selected.
+ZERO_LIMBS_25 = number(1, 600)
+ZERO_LIMBS_28 = number(1, 800)
+ZERO_LIMBS_31 = number(1, 1000)
+
+
+def product_at(limb, offset, generator):
+    """Factors whose product has its lsb at bit offset of limb and a mid chunk of at least 2^60."""
+    while True:
+        a_mantissa = (1 << 52) | generator.getrandbits(52)
+        b_mantissa = (1 << 52) | generator.getrandbits(52)
+        shifted = (a_mantissa * b_mantissa) << offset
+        if (shifted >> 64) & MASK64 >= 1 << 60:
+            break
+    a = number(a_mantissa, -152)
+    b = number(b_mantissa, 64 * limb + offset - AXIS_BIAS + 152)
+    return a, b, shifted
+
+
+def c_topped_at(limb, high, low_bits):
+    """c at offset 60, with the top chunk high in limb and low_bits at the top of the limb below."""
+    return number((high << 4) | low_bits, 64 * limb - 4 - AXIS_BIAS)
+
+
+def slot_corners():
+    """Corners that end their element, so that no later clear step and tie can absorb a small error."""
+    generator = random.Random(96)
+    chains = []
+
+    # Carry into slot 6 through twelve ones
+    # c and a product share limbs 25 and 26. Their chunks overflow limb 25,
+    # and the sum in limb 26 ends in twelve ones, so the carry ripples to bit 12.
+    a, b, shifted = product_at(24, 40, generator)
+    high = (1 << 48) | generator.getrandbits(36) << 12
+    high |= (0xFFF - (shifted >> 128)) & 0xFFF
+    chains.append([corner('slot_six_carry_through_ones', c_topped_at(26, high, 15),
+                          [POSITIVE_ZERO, POSITIVE_ZERO, a, POSITIVE_ZERO],
+                          [ZERO_LIMBS_28, ZERO_LIMBS_31, b, ZERO_LIMBS_31], last=True)])
+
+    # Carry into slot 9 that stops at bit 47
+    # Slot 9 holds 2^48 + 2^47 - 1 before the carry from the overflowing
+    # slot 10, so the carry must set bit 47 and leave bit 48 alone.
+    a, b, shifted = product_at(21, 50, generator)
+    high = (1 << 48) + (1 << 47) - 1 - (shifted >> 128)
+    chains.append([corner('slot_nine_carry_stops', c_topped_at(23, high, 15),
+                          [POSITIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO, a],
+                          [ZERO_LIMBS_25, ZERO_LIMBS_28, ZERO_LIMBS_31, b], last=True)])
+
+    # Negative zero product far above slot 9
+    # Its negation must reach only the three slots of its own limbs.
+    a, b, shifted = product_at(21, 40, generator)
+    chains.append([corner('slot_nine_below_negative_zero', POSITIVE_ZERO,
+                          [NEGATIVE_ZERO, POSITIVE_ZERO, POSITIVE_ZERO, a],
+                          [ZERO_LIMBS_25, ZERO_LIMBS_28, ZERO_LIMBS_31, b], last=True)])
+    return chains
+
+
 GROUPS = WINDOW + CANCELLATION + TIES + RUNS + SUBNORMAL + OVERFLOW + SPECIALS + ZEROS
-CHAINS = GROUPS + offset_corners()
+CHAINS = GROUPS + offset_corners() + slot_corners()
 
 
 def resolve(chains):

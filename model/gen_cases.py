@@ -146,7 +146,7 @@ def schedule(chains):
         for entry in chain:
             element.program.append(('corner', entry))
             element.d = step(element.d, entry['a'], entry['b'])
-        element.open = finite_nonzero(element.d)
+        element.open = finite_nonzero(element.d) and not chain[-1]['last']
 
     # Start every seed on a fresh element, at step 0 to 3 behind zero products
     for n, chain in enumerate(seeds):
