@@ -8,7 +8,7 @@ SIM_STEP_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_unpack.v tc_slot_map.v tc_
 	tc_product_tree.v tc_limb_shift.v tc_exact_acc.v tc_resolve.v tc_round_pack.v tc_step_pipe.v)
 SIM_RESOLVE_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_resolve.v tc_round_pack.v)
 BENCH_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv
-BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring
+BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring run_change test_mode
 
 .PHONY: check-model unit-tests unit-step-pipe unit-resolve bench-sim
 
