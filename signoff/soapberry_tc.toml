@@ -53,6 +53,12 @@ model = ["tb/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
+# Reserved command bits
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "command bits 27:2 are reserved and ignored, as the interface specification states"
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
