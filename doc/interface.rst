@@ -289,7 +289,8 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional use. With ``scan_en = 1``
 every clock gate is open and the flip-flops form 17 scan chains from
 ``scan_in`` to ``scan_out``: 16 on ``core_clk`` and chain 16 on ``ring_clk``.
 The scan flip-flops have only an inverting output, so a chain may invert, and
-the shift simulation states the polarity of each. With ``test_mode = 1`` each
-reset synchronizer passes its reset pin straight through, so that a tester
-controls reset directly. The scan chains are stitched after placement, so in
+the shift simulation states the polarity of each. With ``test_mode = 1`` a reset
+pin asserts its domain's reset at once, without waiting for the synchronizer,
+so that a tester controls reset directly. Release still takes the two
+synchronizer edges. The scan chains are stitched after placement, so in
 the RTL ``scan_out`` is 0.

@@ -15,7 +15,11 @@ module tc_reset_sync (
         second_stage <= first_stage;
     end
 
-    // Bypass in test mode so that the tester drives reset directly
-    assign rst = test_mode ? ~rst_n : second_stage;
+    // Let the pin assert reset at once in test mode
+    // An OR in place of a bypass mux keeps the raw pin out of every term but
+    // the one that test_mode enables, so that case analysis cuts it in the
+    // functional mode. A mux was built with a consensus term that carried the
+    // pin past the synchronizer. Release still takes the two stages.
+    assign rst = second_stage | (test_mode & ~rst_n);
 
 endmodule

@@ -53,6 +53,26 @@ model = ["tb/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.v"]
 
+# Reset pins, each through its own two-flop reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters through a two-flop reset synchronizer, and test_mode alone lets the pin past it"
+
+# Single-bit crossings: the reset of each domain into the other, and the handshake requests and acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_stretch", "u_reset_ctrl.u_ring_reset_sync.second_stage", "u_mode_sync.request", "u_mode_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge"]
+gated_by = ["u_reset_ctrl.u_core_reset_sync.second_stage", "u_reset_ctrl.u_ring_reset_sync.second_stage", "u_reset_ctrl.core_stretch", "u_reset_ctrl.u_ring_reset_to_core.second_stage", "u_reset_ctrl.u_core_reset_to_ring.second_stage", "test_mode"]
+reason = "toggle handshakes and reset copies, each through a two-flop synchronizer whose stages the crossing resets clear"
+
+# Held words of the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_mode_sync.held_run", "u_status_sync.held_status"]
+reason = "each word is held while its request is in flight and taken only when the synchronized request toggles"
+
 # Reserved command bits
 [[allow]]
 what = "unread_input"
