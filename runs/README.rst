@@ -13,6 +13,7 @@ Run          Stage reached      WNS     TNS     Hold   Overflow DRC   Area    Co
 synth-1      synthesis          -75     -2,504  \-     \-       \-    5,056   2dfc951
 place-1      detailed placement -4.9    -27.3   \-     \-       \-    \-      2dfc951
 route-1      GDS                +51.3   0       +8.8   5 edges  0     6,693   f1b9d1b
+signoff-1    sign-off, stopped  +57.4   0       +9.0   \-       \-    \-      6dfdb30
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and
