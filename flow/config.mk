@@ -76,6 +76,9 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Fill
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill_setup.tcl
+
 # Reports and finish
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl

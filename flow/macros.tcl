@@ -116,12 +116,15 @@ foreach entry $b_banks {
 # Place the accumulator banks at the corner's south edge
 # Banks e and e + 4 hold the same element of a beat, so they share pair e.
 # The result registers sit in the strip between the banks and the south pins.
+# The result pins run from element 3 in the west to element 0 in the east, so
+# elements 2 and 3 take the west column and each pair's drain data drop into
+# the strip near their own pins instead of running along it.
 set acc_x $west_x
 set acc_y [expr {$margin + $result_strip}]
 foreach entry $acc_banks {
     lassign $entry inst member element
-    set column [expr {$element % 2}]
-    set row [expr {$element / 2}]
+    set column [expr {1 - $element / 2}]
+    set row [expr {$element % 2}]
     set pair_x [expr {$acc_x + $column * (2 * $regfile_width + $channel + $back_gap)}]
     set y [expr {$acc_y + $row * ($regfile_height + $acc_row_gap)}]
     lappend placed [place_pair_member $inst $member $pair_x $y $regfile_width $channel up $m5_origin $m5_pitch]
@@ -159,4 +162,27 @@ foreach inst [$block getInsts] {
         incr mouths
     }
 }
-puts "Placed [llength $placed] macros and $mouths soft blockages over channel mouths"
+
+# Partial blockages over the accumulator channels
+# Each bit of the c read mux takes all eight banks. With the channels open,
+# global placement packed the whole mux into one channel and drew the other
+# column's read data over a register file on M6, the only horizontal layer
+# there, which overflowed at its pin edge. Held to 30% in the channels, the mux
+# moves into the result strip, where every layer is open, and repair still
+# has the room for hold buffers. Each blockage stops 0.5 um inside the halos,
+# because the placement check allows no fixed edge cell under a blockage.
+set channel_density 30
+set partials 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [$inst getOrient] ne "MY"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMax]) / $units + $halo + 0.5}]
+    set x1 [expr {double([$box xMax]) / $units + $channel - $halo - 0.5}]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $units)}] [$box yMin] [expr {round($x1 * $units)}] [$box yMax]]
+    $blockage setMaxDensity $channel_density
+    incr partials
+}
+puts "Placed [llength $placed] macros, $mouths soft blockages over channel mouths and $partials partial blockages over accumulator channels"
