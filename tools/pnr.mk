@@ -85,7 +85,7 @@ pnr_detail_route_steps = do-5_2_route pnr-route-summary
 pnr_detail_route_output = $(PNR_RESULTS)/5_2_route.odb
 
 pnr_fill_after = detail_route
-pnr_fill_inputs = $(PNR_ROOT)/flow/check_fill.tcl
+pnr_fill_inputs = $(PNR_ROOT)/flow/check_fill.tcl $(PNR_ROOT)/flow/fill_setup.tcl
 pnr_fill_steps = do-5_3_fillcell do-5_route do-5_route.sdc pnr-check-fill
 pnr_fill_output = $(PNR_RESULTS)/5_route.odb
 
@@ -198,7 +198,8 @@ pnr-report.%:
 
 # Summarize the routers' results
 pnr-route-summary:
-	grep -h "GRT-9038\|GRT-9010" $(PNR_LOGS)/5_1_grt.log | tail -1
+	grep -h -A12 "GRT-0096" $(PNR_LOGS)/5_1_grt.log | grep "^Total"
+	grep -h "GRT-9011" $(PNR_LOGS)/5_1_grt.log | tail -1
 	grep -h "Number of violations" $(PNR_LOGS)/5_2_route.log | tail -1
 	grep -h "DRT-9910\|Total wire length =" $(PNR_LOGS)/5_2_route.log | tail -1
 
