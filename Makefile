@@ -20,6 +20,7 @@ FORCE:
 # Sign-off
 SIGNOFF_CONFIG := signoff/soapberry_tc.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,goals,coverage,mutants
 
 .PHONY: signoff-function signoff-early signoff ci
@@ -36,12 +37,12 @@ signoff-early: place
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
 signoff:
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory pnr
 	python3 scripts/power_sources.py --def $(BUILD)/pnr/final.def --out $(BUILD)/power_sources.toml
 	cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml || \
 	    { echo "signoff/power_sources.toml differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed=$$((failed + 1)); \
 	for check in check-scan check-reset-x check-clocks check-floorplan; do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
