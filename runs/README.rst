@@ -14,6 +14,7 @@ synth-1      synthesis          -75     -2,504  \-     \-       \-    5,056   2d
 place-1      detailed placement -4.9    -27.3   \-     \-       \-    \-      2dfc951
 route-1      GDS                +51.3   0       +8.8   5 edges  0     6,693   f1b9d1b
 signoff-1    sign-off, stopped  +57.4   0       +9.0   \-       \-    \-      6dfdb30
+signoff-2    sign-off, all      +50.7   0       +9.2   5 edges  0     6,618   8e26c08
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and
