@@ -223,6 +223,14 @@ again whenever either side leaves reset. The synchronized core reset is
 stretched to 12 core cycles (three ring periods) before it goes to the ring
 domain, because a shorter pulse can fall between two ring clock edges.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8e26c08, the last commit that changed ``rtl/``.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, and goes through the same review as the plan. The outline is
+sized from the scan-inserted netlist of this RTL (see Floorplan).
+
 Floorplan
 ---------
 
