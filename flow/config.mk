@@ -34,7 +34,7 @@ export FLOW_SDC = $(SDC_FILE)
 # The core is a square of side DIE_SIDE without its northeast quarter, and
 # the die its bounding square. The side must be a multiple of 0.54 um, so
 # that the notch falls on a row boundary with the core margin of 1.08 um.
-export DIE_SIDE ?= 235.98
+export DIE_SIDE ?= 229.5
 export CORE_MARGIN = 1.08
 export DIE_AREA = $(shell awk 'BEGIN { s = $(DIE_SIDE); h = s / 2; \
     printf "0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f", s, s, h, h, h, h, s, s }')

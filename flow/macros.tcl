@@ -53,10 +53,13 @@ foreach {group count} {a_banks 8 b_banks 8 acc_banks 8} {
     }
 }
 
-set ram_width 16.72
-set ram_height 42.0
-set regfile_width 8.36
-set regfile_height 33.6
+# Macro sizes, in um
+set ram [[ord::get_db] findMaster fakeram_256x64]
+set regfile [[ord::get_db] findMaster fakeregfile_128x64]
+set ram_width [expr {double([$ram getWidth]) / $units}]
+set ram_height [expr {double([$ram getHeight]) / $units}]
+set regfile_width [expr {double([$regfile getWidth]) / $units}]
+set regfile_height [expr {double([$regfile getHeight]) / $units}]
 set bank_block_width [expr {4 * $ram_width + 2 * $channel + $back_gap}]
 set acc_block_width [expr {4 * $regfile_width + 2 * $channel + $back_gap}]
 
@@ -185,4 +188,26 @@ foreach inst [$block getInsts] {
     $blockage setMaxDensity $channel_density
     incr partials
 }
-puts "Placed [llength $placed] macros, $mouths soft blockages over channel mouths and $partials partial blockages over accumulator channels"
+# Close the M5 track just inside each pin column
+# A via dropped on that track puts its M4 end on the macro's supply stripes,
+# which the router left as shorts at four accumulator pins. The obstruction
+# stops 34 nm inside the pin edge, clear of the track beside the pin.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_shields 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x0 [expr {[$box xMax] - round(0.2 * $units)}]
+        set x1 [expr {[$box xMax] - round(0.034 * $units)}]
+    } else {
+        set x0 [expr {[$box xMin] + round(0.034 * $units)}]
+        set x1 [expr {[$box xMin] + round(0.2 * $units)}]
+    }
+    odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+    incr pin_shields
+}
+
+puts "Placed [llength $placed] macros, $mouths soft blockages over channel mouths and $partials partial blockages over accumulator channels, with $pin_shields M5 obstructions beside the pins"

@@ -31,6 +31,8 @@ proc strap_spans {block layer_name units} {
 # Place pins in order along one straight stretch of the outline
 # Each pin goes on a routing track of its layer, clear of the straps, and
 # reaches from the edge into the die on the side given by inward (+1 or -1).
+# The pins are spread evenly over the free tracks of the window, so that a
+# strap near its end never pushes the last pins out of it.
 proc place_along {names layer_name edge inward from to clear_spans} {
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -40,39 +42,42 @@ proc place_along {names layer_name edge inward from to clear_spans} {
     } else {
         set tracks [[$block findTrackGrid $layer] getGridX]
     }
-    set offset [expr {double([lindex $tracks 0]) / $units}]
-    set pitch [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $units}]
     set width [expr {double([$layer getWidth]) / $units}]
     set length 0.24
-    set count [llength $names]
-    set step [expr {($to - $from) / $count}]
-    set last -1e9
-    set index 0
-    foreach name $names {
-        set wanted [expr {$from + ($index + 0.5) * $step}]
-        set track [expr {max(round(($wanted - $offset) / $pitch), round(($last - $offset) / $pitch) + 2)}]
-        set free 0
-        while {!$free} {
-            set position [expr {$offset + $track * $pitch}]
-            set free 1
-            foreach span $clear_spans {
-                if {$position > [lindex $span 0] - 0.2 && $position < [lindex $span 1] + 0.2} {
-                    set free 0
-                    incr track
-                    break
-                }
+
+    # Collect the free tracks
+    set free {}
+    foreach track $tracks {
+        set position [expr {double($track) / $units}]
+        if {$position < $from || $position > $to} {
+            continue
+        }
+        set clear 1
+        foreach span $clear_spans {
+            if {$position > [lindex $span 0] - 0.2 && $position < [lindex $span 1] + 0.2} {
+                set clear 0
+                break
             }
         }
-        if {$position > $to} {
-            utl::error FLW 920 "Pin $name does not fit between $from and $to um."
+        if {$clear} {
+            lappend free $position
         }
+    }
+    set count [llength $names]
+    if {[llength $free] < 2 * $count} {
+        utl::error FLW 920 "$count pins need [expr {2 * $count}] free $layer_name tracks between $from and $to um, and there are [llength $free]."
+    }
+
+    # Take every pin's track at an even share of the free ones
+    set index 0
+    foreach name $names {
+        set position [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]]
         set depth [expr {$edge + $inward * $length / 2}]
         if {[$layer getDirection] eq "HORIZONTAL"} {
             place_pin -pin_name $name -layer $layer_name -location [list $depth $position] -pin_size [list $length $width]
         } else {
             place_pin -pin_name $name -layer $layer_name -location [list $position $depth] -pin_size [list $width $length]
         }
-        set last $position
         incr index
     }
 }
@@ -121,3 +126,96 @@ if {[llength $unplaced] > 0} {
     utl::error FLW 921 "Ports without a pin: [lrange $unplaced 0 9]"
 }
 puts "Placed [llength [$block getBTerms]] pins"
+
+# Check the macro supply vias
+# Every M4 supply stripe of a macro needs a via to M5 on its own net, and no
+# M5 strap may end over a stripe, where the overlap is too short for a via.
+set faults {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] eq "M5"} {
+                    lappend straps $corners
+                }
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M4"} {
+                lappend vias $corners
+            }
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set near {}
+        foreach via $vias {
+            lassign $via x0 y0 x1 y1
+            if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+                lappend near $via
+            }
+        }
+        set missing 0
+        set slivers 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getName] ne $net_name} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "M4"} {
+                        continue
+                    }
+                    if {[$inst getOrient] eq "MY"} {
+                        set left [expr {[$box xMax] - [$shape xMax]}]
+                        set right [expr {[$box xMax] - [$shape xMin]}]
+                    } else {
+                        set left [expr {[$box xMin] + [$shape xMin]}]
+                        set right [expr {[$box xMin] + [$shape xMax]}]
+                    }
+                    set bottom [expr {[$box yMin] + [$shape yMin]}]
+                    set top [expr {[$box yMin] + [$shape yMax]}]
+                    set found 0
+                    foreach via $near {
+                        lassign $via x0 y0 x1 y1
+                        if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
+                            set found 1
+                            break
+                        }
+                    }
+                    if {!$found} {
+                        incr missing
+                    }
+                    foreach strap $straps {
+                        lassign $strap x0 y0 x1 y1
+                        if {$y1 <= $bottom || $y0 >= $top} {
+                            continue
+                        }
+                        if {($x0 < $left && $x1 > $left) || ($x0 < $right && $x1 > $right)} {
+                            incr slivers
+                        }
+                    }
+                }
+            }
+        }
+        if {$missing > 0 || $slivers > 0} {
+            lappend faults "[$inst getName] $net_name: $missing stripes without a via, $slivers strap ends over a stripe"
+        }
+    }
+}
+if {[llength $faults] > 0} {
+    utl::error FLW 922 "[llength $faults] macro supply faults, such as [lindex $faults 0]"
+}
+puts "Every M4 supply stripe of the macros has a via to M5 on VDD and VSS"
