@@ -11,8 +11,9 @@ Outline and pins
 ----------------
 
 The outline is a square bounding box of side S with its northeast quarter
-removed. S is fixed at RTL freeze from 50% utilization of the L-shaped core.
-The trial value is 236 um. You receive the outline as a LEF abstract.
+removed. S was fixed at RTL freeze from 50% utilization of the L-shaped core
+at 229.5 um, so the bounding box is 52,670 um2 and the notch corner lies at
+(114.75, 114.75) um. You receive the outline as a LEF abstract.
 
 =============================== =====================================================
 Edge                            Pins

@@ -241,12 +241,18 @@ remainder. Its three quarters are the west arm (northwest), the corner
 (S/2, S/2).
 
 The side follows from 50% utilization of the L-shaped core by standard cells,
-taps and macros. The 24 macros take 13,483 um2 (16 x 702.2 plus 8 x 280.9). With
-the planned 7,400 um2 of standard cells after scan, the L needs
-(13,483 + 7,400) / 0.5 = 41,770 um2, so S = sqrt(41,770 / 0.75) = 236 um, with
-quarters of 118 um. The first scan-inserted netlist (34,600 cells) fills the L
-to 49% at this side (run place-1), so the trial value stands until RTL freeze,
-when the scan-inserted netlist fixes the outline.
+taps and macros at the start of placement. The core is the die less a margin of
+1.08 um, and its notch corner lies at the die's centre, so the L has an area of
+(S - 2.16)^2 - (S/2)^2. The plan's trial side of 236 um came from the 13,483 um2
+of the 24 macros (16 x 702.2 plus 8 x 280.9) and an estimate of 7,400 um2 of
+standard cells.
+
+At RTL freeze the scan-inserted netlist takes 19,244 um2 of cells, taps and
+macros at the floorplan stage. For 50% the L must be 38,488 um2, which gives
+S = 229.42 um. The side is a multiple of 0.54 um, so that the notch falls on a
+row boundary, and 229.5 um gives an L of 38,516 um2 at 49.96%, while one step
+smaller would exceed 50%. The outline is therefore a square of 229.5 um
+(52,670 um2) with its northeast quarter of 114.75 um removed.
 
 .. list-table::
    :header-rows: 1
