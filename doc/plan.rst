@@ -331,8 +331,13 @@ Clock tree
 ----------
 
 The core clock enters at the west midpoint and runs on a trunk on M6 and M7
-with double width and spacing to the notch corner, where it branches to the
-west arm, the corner and the south arm. Clock wires are estimated on M5. The
+to a branch buffer, which the tree builder's balanced tree spreads from to the
+west arm, the corner and the south arm. The branch buffer stands at the point
+whose longest distance to any clock pin is smallest, in the corner near the
+notch, rather than at the notch corner itself: there the tree builder added a
+level of its own at the registers' centre, about 20 ps deeper on every path.
+The trunk has double spacing, since ASAP7 allows no double width on M6 and
+M7. Clock wires are estimated on M5. The
 24 macro clock pins are taken off the tree builder's macro tree and hung on
 the register tree, so that their arrival follows the flip-flops. The targets
 are an insertion delay of at most 350 ps and a skew of at most 80 ps over all

@@ -62,9 +62,9 @@ foreach inst [$block getInsts] {
 puts "cts_setup: buffered the clock pins of [llength $::macro_clock_buffers] macros"
 
 # Build the core clock trunk
-# A root buffer beside the west pin drives the trunk to the notch corner,
-# where a second buffer takes every sink. Both are dont_touch, so the tree
-# builder keeps them and builds the branches below the notch corner.
+# A root buffer beside the west pin drives the trunk to a branch buffer,
+# which takes every sink. Both are dont_touch, so the tree builder keeps them
+# and builds the branches below the branch buffer.
 set die [$block getDieArea]
 set half [expr {[$die dx] / 2}]
 set clock_net [[$block findBTerm core_clk] getNet]
@@ -86,13 +86,48 @@ foreach iterm $sinks {
 [$branch findITerm A] connect $trunk
 [$branch findITerm Y] connect $branches
 
+# Find the clock pins behind gates and buffers
+proc clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            lappend pins $iterm
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pins {*}[clock_pins [$output getNet]]
+            }
+        }
+    }
+    return $pins
+}
+
 # Place the trunk buffers
-# The notch corner of the core lies one margin inside the die's midpoint.
-# The branch buffer sits 2.5 um further in, and the legalizer snaps both.
+# The branch buffer goes where the longest Manhattan distance to a clock pin
+# is least, the middle of the pins' spread along both diagonals. At the notch
+# corner it stood about 40 um off the middle of the registers, where the tree
+# builder may add a root buffer of its own, one more level on every path.
+set sums {}
+set differences {}
+foreach iterm [clock_pins $branches] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+}
+set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+set branch_x [expr {($sum + $difference) / 2}]
+set branch_y [expr {($sum - $difference) / 2}]
 set margin [expr {[[$block getCoreArea] xMin] - [$die xMin]}]
-set inset [expr {int(2.5 * $units)}]
 $root setLocation [expr {$margin + $units / 2}] [expr {$half - $units}]
-$branch setLocation [expr {$half - $margin - $inset}] [expr {$half - $margin - $inset}]
+$branch setLocation $branch_x $branch_y
 $root setPlacementStatus PLACED
 $branch setPlacementStatus PLACED
 global_connect
@@ -100,7 +135,8 @@ global_connect
 # Keep the hand-placed clock cells through the tree builder
 set_dont_touch [get_cells {core_clk_trunk_root core_clk_trunk_branch macro_clock_*}]
 set_dont_touch [get_nets core_clk_trunk]
-puts "cts_setup: trunk from core_clk to the notch corner drives [llength $sinks] sinks"
+puts [format "cts_setup: trunk from core_clk to (%.1f, %.1f) um drives %d sinks" \
+    [expr {double($branch_x) / $units}] [expr {double($branch_y) / $units}] [llength $sinks]]
 
 # Rule for the trunk
 # M6 and M7 allow only the widths of their width table (0.032, 0.16 um and
