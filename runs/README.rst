@@ -15,6 +15,9 @@ place-1      detailed placement -4.9    -27.3   \-     \-       \-    \-      2d
 route-1      GDS                +51.3   0       +8.8   5 edges  0     6,693   f1b9d1b
 signoff-1    sign-off, stopped  +57.4   0       +9.0   \-       \-    \-      6dfdb30
 signoff-2    sign-off, all      +50.7   0       +9.2   5 edges  0     6,618   8e26c08
+route-2      GDS                +48.4   0       +9.2   0        0     \-      1c3889c
+tree-1       GDS                +74.0   0       +8.4   0        0     \-      831cbab
+outline-1    GDS                +44.1   0       +7.0   0        0     \-      30936b7
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and
