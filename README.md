@@ -4,56 +4,63 @@ Soapberry-TC is an FP64 tensor core tile for an HPC GPU. It computes
 D = A x B + C on 32 x 32 matrices of binary64 numbers in four-term steps, each
 step rounded once to nearest even and exact to the bit, with sixteen 14 x 14
 slice multipliers and a limb-aligned exact accumulator. It is one flat block in
-the ASAP7 kit at 800 MHz, with about 35,000 standard cells and 24 SRAM macros,
-on an L-shaped outline whose northeast quarter is left to the SM's dispatch.
+the ASAP7 kit at 800 MHz, with about 35,000 standard cells after synthesis and
+24 SRAM macros, on an L-shaped outline of side 229.5 um whose northeast quarter
+is left to the SM's dispatch.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design (run route-1): A banks in the west arm, B
-banks in the south arm, accumulator banks at the corner's south edge, and the
+The picture shows the routed design of run signoff-3: A banks in the west arm,
+B banks in the south arm, accumulator banks at the corner's south edge, and the
 arithmetic in the corner.
 
 ## Targets and results
 
-Figures come from the runs named, on the layout of commit f1b9d1b. Nothing is
-signed off yet: the whole sign-off has not passed.
+The design is signed off: the whole sign-off command gave SIGNOFF PASS in both
+modes, and the project's own checks passed, in run signoff-3. That run built
+commit 831cbab from a clean checkout with `make signoff`. Every figure below is
+from it. The RTL is frozen at commit 8e26c08.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 ps | +57.4 ps (func), +449.7 ps (shift) | route-1, sign-off timing |
-| Hold at SS and FF | >= 0 ps | +15.7 ps at SS, +9.0 ps at FF, both modes | route-1, sign-off timing |
-| Core clock skew over flops and macro clock pins | <= 80 ps | 65.7 ps at SS (44 ps by sign-off over registers alone) | route-1, clock report |
-| Core insertion delay | <= 350 ps | 338.5 ps at SS | route-1, clock report |
-| Hold buffers | <= 10% of standard-cell area | 3.7% | route-1, clock report |
-| SLVT cells | <= 28% | 11.0% | route-1, clock report |
-| Static IR drop per rail | <= 3% | not yet measured by sign-off | |
-| Step latency, first operand read to write | <= 16 cycles | 15 cycles in every bench run | sign-off bench |
-| Pass overhead beyond 32,768 cycles | <= 320 cycles | 273 (33,041 cycles a pass) | sign-off bench |
-| Standard cells | about 50,000 | 34,599 after synthesis, 48,678 after routing with repair and hold buffers | synth-1, route-1 |
-| Utilization over the L at S = 236 um | 50% | 50.0% after routing | route-1, clock report |
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +389.7 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | +15.2 ps at SS, +5.7 ps at FF, both modes |
+| Core skew over flops and macro clock pins | <= 80 ps | 56.5 ps (macro internal latency 0 in the kit's views) |
+| Core insertion delay | <= 350 ps | 327.5 ps |
+| Hold buffers | <= 10% of standard-cell area | 3.01% |
+| SLVT cells | <= 28% | 11.89% |
+| Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% (estimate: macro power from abstract models) |
+| Step latency, first operand read to write | <= 16 cycles | 15 cycles in every bench run |
+| Pass overhead beyond 32,768 cycles | <= 320 cycles | 273 (33,041 cycles a pass) |
+| Standard cells | about 50,000 | 34,700 after synthesis, 48,338 after routing with repair and hold buffers |
+| Starting utilization over the L | 50% | 49.96% at the floorplan stage (52.8% after routing) |
+| Outline | L in a square box | side 229.5 um, bounding box 52,670 um2 |
+
+Power at the workload is 150.1 mW, of which 136.0 mW is in the macros. The
+macros have typical timing views only, so paths that touch them, the power and
+the drop are estimates.
 
 ## Status
 
 Closed:
 
-- The whole RTL, the reference model and the self-checking testbench. Every
-  bench run passes on the RTL, with both locked goals met. Coverage is 99% of
-  lines and branches, and 27 of 30 mutants over all modules and 16 of 20 in
-  control are caught.
-- Synthesis at full size, equivalence of the synthesized and placed netlists
-  with the RTL, placement on the planned floorplan with 17 scan chains, the
-  clock tree, routing and GDS, with setup and hold met at sign-off in both
-  modes.
-- The project's own scan shift, reset and clock checks pass on the routed
-  design.
+- The whole RTL, the reference model and the self-checking testbench of 12
+  runs. Coverage is 99% of lines and branches, mutants are caught at 90% over
+  all modules and 80% in control, and the gate-level runs pass on both
+  netlists from random and all-ones starts.
+- Synthesis, floorplan, 17 scan chains, clock tree, routing with no overflow
+  and no violation, fill and GDS, signed off in the functional and shift modes.
+- The project's own scan shift, reset, clock and floorplan checks.
+- RTL freeze and the outline sized for 50% starting utilization.
 
 Open:
 
-- The whole sign-off run in both modes, and the misses it lists in
-  `signoff/pending`.
-- Global routing ends with five gcell edges one track over the derated
-  capacity at accumulator bank 4, although detailed routing is clean.
-- RTL freeze and the final outline.
+- The hand-off views (LEF and Liberty abstract, SPEF and netlist as delivered
+  files) are not yet built by a make target.
+- Hold at the fast corner has 5.7 ps of slack, the smallest margin in the
+  design.
+- The ring scan chain has 46 flip-flops against 401 in each core chain, since
+  the ring domain has no more.
 
 ## Building and testing
 
