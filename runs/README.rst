@@ -24,3 +24,8 @@ signoff-3    sign-off, all      +55.7   0       +5.7   0        0     6,638   83
 The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
+
+Two records have no row: checks-1 shows each of the project's own checks
+failing once on a bad input, and mutants-1 gives the mutant survivors with the
+tests that answered them. The figures that later whole sign-off runs are held
+to stand in ``signoff.csv``, written by run signoff-3.
