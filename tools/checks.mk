@@ -8,7 +8,7 @@ CHECK_NETLIST ?= $(BUILD)/pnr/$(CHECK_STAGE).v
 CHECK_DEF ?= $(BUILD)/pnr/$(CHECK_STAGE).def
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.json
 CHECK_SPEF ?=
-CHECK_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/slow.spef
+CHECK_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
 CHECK_FLOW_SPEF ?= $(BUILD)/pnr/results/asap7/$(TOP)/base/6_final.spef
 CHECKS_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
 

@@ -1,0 +1,108 @@
+# Hand-off views on laypnr and OpenSTA
+
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_DIR ?= $(HANDOFF_ROOT)/build/pnr
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_ROOT)/build/signoff/soapberry_tc
+HANDOFF_CHECKS_DIR ?= $(HANDOFF_ROOT)/build/checks/final
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+HANDOFF_SDC = $(HANDOFF_ROOT)/constraints/soapberry_tc.func.sdc
+HANDOFF_CORNERS = slow fast typical
+HANDOFF_THREADS := 4
+
+# Corners
+# Sign-off names its extraction corners after the kit's libraries.
+handoff_kit.slow = SS
+handoff_kit.fast = FF
+handoff_kit.typical = TT
+handoff_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
+	$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(handoff_kit.$(1))_nldm_2111*.lib.gz \
+	    $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(handoff_kit.$(1))_nldm_2201*.lib.gz)) \
+	$(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(handoff_kit.$(1))_nldm_220123.lib) \
+	$(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+handoff_spef = $(HANDOFF_SIGNOFF_DIR)/parasitics/$(handoff_kit.$(1)).spef
+
+HANDOFF_LAYOUT = $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
+	$(HANDOFF_CHECKS_DIR)/clock_report.json $(HANDOFF_CHECKS_DIR)/clock_report.log \
+	$(HANDOFF_ROOT)/flow/handoff.tcl $(HANDOFF_ROOT)/tools/handoff.mk $(sort $(wildcard $(HANDOFF_ROOT)/constraints/*))
+HANDOFF_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | tail -n 1) $(shell sta -version 2>/dev/null)
+
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
+	HANDOFF_ODB=$(PNR_DIR)/final.odb HANDOFF_DEF=$(PNR_DIR)/final.def HANDOFF_NETLIST=$(PNR_DIR)/final.v \
+	HANDOFF_TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+
+.PHONY: handoff handoff-inputs
+
+handoff: $(HANDOFF_DIR)/handoff.hash
+	@ls -l $(HANDOFF_DIR) | grep -v '^total\|work$$'
+
+# Check the inputs
+# A missing SPEF or clock report fails here, since the views would not match
+# the signed-off layout without them.
+handoff-inputs:
+	@missing=0; for file in $(HANDOFF_INPUTS); do \
+	    if [ ! -f $$file ]; then echo "handoff: $$file is missing"; missing=1; fi; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "handoff: run make signoff first, which writes the layout, the SPEF and the clock report"; exit 1; }
+
+# Rebuild the views when the hash of their inputs changes
+$(HANDOFF_DIR)/handoff.hash: handoff-inputs
+	@mkdir -p $(HANDOFF_WORK)
+	@hash=$$( { sha256sum $(HANDOFF_INPUTS) | cut -c1-64; echo "$(HANDOFF_TOOL_VERSION) $(HANDOFF_THREADS) $(HANDOFF_CORNERS)"; } \
+	    | sha256sum | cut -c1-32); \
+	if [ "$$hash" = "$$(cat $@ 2>/dev/null)" ]; then \
+	    echo "handoff: views are up to date"; \
+	else \
+	    rm -f $@; \
+	    $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	        HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) handoff-views \
+	        && echo $$hash > $@; \
+	fi
+	@test -f $@
+
+.PHONY: handoff-views handoff-copies handoff-abstract handoff-check
+
+handoff-views: handoff-copies handoff-abstract $(addprefix handoff-view-,$(HANDOFF_CORNERS))
+	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) handoff-check
+
+# Copy the layout, the netlist, the parasitics and the clock report
+handoff-copies:
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/soapberry_tc.gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/soapberry_tc.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$(corner)) $(HANDOFF_DIR)/soapberry_tc.$(corner).spef;)
+	cp $(HANDOFF_CHECKS_DIR)/clock_report.json $(HANDOFF_DIR)/soapberry_tc.clocks.json
+	grep -v '^\[INFO' $(HANDOFF_CHECKS_DIR)/clock_report.log > $(HANDOFF_DIR)/soapberry_tc.clocks.txt
+
+# Write the abstract and the constraints
+handoff-abstract:
+	$(HANDOFF_RUN) HANDOFF_VIEW=abstract HANDOFF_LIBS="$(call handoff_libs,slow)" \
+	    HANDOFF_SPEF=$(call handoff_spef,slow) \
+	    laypnr -threads $(HANDOFF_THREADS) -exit $(HANDOFF_ROOT)/flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	grep "^handoff:" $(HANDOFF_WORK)/abstract.log
+
+# Write each corner's timing view in a session of its own
+handoff-view-%:
+	$(HANDOFF_RUN) HANDOFF_VIEW=$* HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(call handoff_spef,$*) \
+	    laypnr -threads $(HANDOFF_THREADS) -exit $(HANDOFF_ROOT)/flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/$*.log; exit 1; }
+	grep "^handoff:\|unannotated" $(HANDOFF_WORK)/$*.log
+
+# Read the views back
+# OpenROAD reads the abstract and OpenSTA each timing view, so that every view
+# passes a reader other than the one that wrote it.
+handoff-check:
+	$(HANDOFF_RUN) HANDOFF_VIEW=check openroad -no_init -no_splash -threads $(HANDOFF_THREADS) \
+	    -exit $(HANDOFF_ROOT)/flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/check.log | grep "^PASS\|^FAIL\|^handoff:\|rror"
+	@grep -q "^handoff: .* 0 failed$$" $(HANDOFF_WORK)/check.log
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+	    $(HANDOFF_RUN) HANDOFF_VIEW=check-model HANDOFF_CORNER=$$corner \
+	        sta -no_splash -exit $(HANDOFF_ROOT)/flow/handoff.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1; \
+	    sed -n '/^port /,$$p' $(HANDOFF_WORK)/check_$$corner.log; \
+	    grep -q "^handoff: .* 0 failed$$" $(HANDOFF_WORK)/check_$$corner.log || failed=$$((failed + 1)); \
+	done; \
+	echo "handoff-check: $$(( $(words $(HANDOFF_CORNERS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
