@@ -22,8 +22,8 @@ hold, func and shift, FF                  +5.7 ps
 hold, func, SS                            +15.2 ps
 clock latency, skew (sign-off)            315 ps, 33 ps
 port skew, clock slew                     20 ps, 41 ps
-skew over flops and macro pins (report)   56.5 ps (limit 80)
-insertion delay (report)                  327.5 ps (limit 350)
+skew over flops and macro pins (report)   54.2 ps (limit 80)
+insertion delay (report)                  327.3 ps (limit 350)
 hold buffers (report)                     3.01% of standard-cell area (limit 10%)
 SLVT (report)                             11.89% of cells (limit 28%)
 utilization over the L after routing      52.76% (49.96% at the floorplan stage)
@@ -52,6 +52,11 @@ Notes that the command printed
 - The reset pins are timed by a maximum delay alone, with no port budget.
 - ASAP7 has no antenna rules and no LVS deck: the GDS's metal and vias were
   traced to the cells' pins, and the macros are black boxes.
+
+In this run the clock report looked for the sign-off extraction under a wrong
+file name and read the flow's own extraction instead, which gave 56.5 ps of
+skew and 327.5 ps of insertion delay. With the name corrected it reads the
+sign-off extraction of the same layout and gives the figures above.
 
 Hold at the fast corner, +5.7 ps, is positive but the smallest margin in the
 design, and below the 10 ps that repair aims for.

@@ -1,0 +1,106 @@
+Hand-off views
+==============
+
+Soapberry-TC reaches you as one hardened block, ``soapberry_tc``, with its
+layout, its scan-inserted netlist, its parasitics and an abstract for timing
+and placement at the SM level. Every file is written from the signed-off
+layout by ``make handoff``, which runs after ``make signoff`` in the same
+build and writes into ``build/handoff``. The outline, the pins and the port
+budgets are described in the integration notes.
+
+Files
+-----
+
+=============================== ================================================================
+File                            Content
+=============================== ================================================================
+``soapberry_tc.gds``            the final layout, cells and macros merged
+``soapberry_tc.v``              the routed netlist with the 17 scan chains stitched
+``soapberry_tc.slow.spef``      parasitics of the routed layout for the slow corner (SS)
+``soapberry_tc.fast.spef``      parasitics for the fast corner (FF)
+``soapberry_tc.typical.spef``   parasitics for the typical corner (TT)
+``soapberry_tc.lef``            the abstract: outline, pins and obstructions
+``soapberry_tc_slow.lib``       timing model at SS, 0.63 V and 100 C
+``soapberry_tc_fast.lib``       timing model at FF
+``soapberry_tc_typical.lib``    timing model at TT
+``soapberry_tc.sdc``            the functional mode's constraints as the timer read them
+``soapberry_tc.clocks.txt``     the clock report of the signed-off layout
+``soapberry_tc.clocks.json``    the same figures for scripts
+=============================== ================================================================
+
+The layout, the netlist and the SPEF files are copies of the signed-off
+files. The parasitics are the sign-off extraction, not the router's own
+estimate. ASAP7 has one set of extraction rules, so the three SPEF files are
+identical and differ only in name.
+
+Abstract
+--------
+
+The macro is as large as the bounding square of the L, 229.5 x 229.5 um. Its
+signal pins lie on M4 and M5 at the outer edges and at the two edges of the
+notch. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's
+grid, which you join from your own M9 or bumps.
+
+M1 to M7 are blocked over the L and left open in the notch, so your
+dispatch logic and its wiring can use the notch on every layer. Note that
+the pin shapes lie inside the blocked area, as in any abstract that is
+blocked as a whole, so your router must reach each pin from outside the
+outline. M8 and M9 are blocked only under the block's own straps, and you
+may route between them.
+
+Timing models
+-------------
+
+Each model was written in a session that held only its own corner, because
+with several corners loaded the fast model took the slow clock-to-output
+times. Every model contains the clock tree of the block. The arcs from
+``core_clk`` and ``ring_clk`` already include the insertion delay, so you
+time the block with propagated clocks and without any latency of your own
+on its clock pins.
+
+The models were written from the functional constraints without their
+driving cells, so that no driver is counted into the arcs. You must put your
+own driver on each input. The 5% derates of the block's sign-off are already
+in the arcs, together with the 10% derate on the macros. Do not derate the
+block instance again.
+
+Paths between ports and internal registers are modelled. The paths from the
+reset ports to the outputs carry a ``set_max_delay`` in the block's
+constraints, and such exceptions are not carried into the models, so the
+models time those paths against the clock and are too tight there.
+
+Constraints
+-----------
+
+``soapberry_tc.sdc`` holds the functional mode as it was timed at
+sign-off, with ``test_mode`` and ``scan_en`` at 0 and the port budgets of
+the integration notes. Each port delay counts from a register clock pin whose
+arrival lies at the mean of its clock (``-reference_pin``), so you can time
+the block alone in the same way as the sign-off did. At the SM level the
+models take its place.
+
+Clock report
+------------
+
+The clock report gives the arrival at each macro clock pin, the skew over
+flops and macro pins, the insertion delay, the share of hold buffers in the
+standard-cell area and the SLVT share. The figures are at the slow corner,
+midway between early and late arrival.
+
+Caveats
+-------
+
+The SRAM macros have a typical view only. Their delays are the typical ones
+with a 10% derate at every corner, and each macro's internal clock latency
+is taken as zero. Paths through the macros must be timed again once the
+memories are characterized.
+
+Power and IR drop figures rest on estimated macro power, so they are
+estimates.
+
+The clock-to-output arcs of all three models are shorter than flat timing
+of the layout by about 5% of their delay (up to 32 ps at SS, 18 ps at FF).
+The arcs into the block agree with flat timing to within 6 ps. Until this
+is corrected, add a late derate of 1.05 and an early derate of 0.95 to the
+block's output arcs at your level, or take the output timing from the netlist
+and the SPEF.

@@ -1,0 +1,312 @@
+# Hand-off views
+
+set view $::env(HANDOFF_VIEW)
+set out_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
+set design soapberry_tc
+set checked_inputs {fill_data[0] fill_valid cmd_valid cmd_data[0] res_ready ring_in[0]}
+set checked_outputs {fill_ready[0] cmd_ready res_data[0] res_valid ring_out[0]}
+
+# Read the constraints with every port delay at 0
+# The listed commands are skipped. write_timing_model counts the driver of
+# core_clk into every arc, which makes hold at the SM look some 25 ps better
+# than flat timing, so the driving cells are always skipped. The model sets
+# its own port delays, so zero budgets leave it unchanged and give flat
+# figures that the model can be checked against.
+proc read_zero_budget_sdc {sdc skipped} {
+    set wrapped [concat $skipped set_input_delay set_output_delay]
+    foreach command $wrapped {
+        rename $command full_$command
+    }
+    foreach command $skipped {
+        proc $command {args} {}
+    }
+    foreach command {set_input_delay set_output_delay} {
+        proc $command {args} [format {
+            set at [lsearch -exact $args -reference_pin]
+            if {$at >= 0} {
+                set args [lreplace $args $at [expr {$at + 1}]]
+            }
+            set at [lsearch -regexp $args {^-?[0-9.]+$}]
+            full_%s {*}[lreplace $args $at $at 0]
+        } $command]
+    }
+    read_sdc $sdc
+    foreach command $wrapped {
+        rename $command {}
+        rename full_$command $command
+    }
+}
+
+if {$view eq "check"} {
+    set failed 0
+    proc judge {passed text} {
+        puts "[expr {$passed ? "PASS" : "FAIL"}]  $text"
+        if {!$passed} {
+            incr ::failed
+        }
+    }
+
+    # Read the outline and port count of the layout
+    set def [open $::env(HANDOFF_DEF)]
+    while {[gets $def line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> die_x0 die_y0 die_x1 die_y1
+        if {[regexp {^PINS (\d+)} $line -> layout_pins]} {
+            break
+        }
+    }
+    close $def
+    set side [expr {double($die_x1 - $die_x0) / $def_units}]
+    set half [expr {$side / 2}]
+
+    # Read the abstract back
+    read_lef $::env(HANDOFF_TECH_LEF)
+    read_lef $out_dir/$design.lef
+    set master [[ord::get_db] findMaster $design]
+    judge [expr {$master ne "NULL"}] "abstract: macro $design is read back"
+    if {$master eq "NULL"} {
+        exit 1
+    }
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set width [expr {double([$master getWidth]) / $units}]
+    set height [expr {double([$master getHeight]) / $units}]
+    judge [expr {$width == $side && $height == $side}] "abstract: size $width x $height um, layout $side x $side um"
+    judge [expr {[$master getType] eq "BLOCK"}] "abstract: class [$master getType]"
+
+    # Check the signal and supply pins
+    set signal_pins {}
+    set supply_pins {}
+    set off_edge {}
+    set off_layers {}
+    set tolerance 0.001
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+        if {$supply} {
+            lappend supply_pins $name
+        } else {
+            lappend signal_pins $name
+        }
+        set on_edge 0
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                set level [$layer getRoutingLevel]
+                if {($supply && $level < 8) || (!$supply && ($level < 1 || $level > 7))} {
+                    dict set off_layers $name [$layer getName]
+                }
+                set x0 [expr {double([$box xMin]) / $units}]
+                set y0 [expr {double([$box yMin]) / $units}]
+                set x1 [expr {double([$box xMax]) / $units}]
+                set y1 [expr {double([$box yMax]) / $units}]
+                if {$x0 < $tolerance || $y0 < $tolerance || $x1 > $side - $tolerance || $y1 > $side - $tolerance
+                    || (abs($x1 - $half) < $tolerance && $y0 >= $half - $tolerance)
+                    || (abs($y1 - $half) < $tolerance && $x0 >= $half - $tolerance)} {
+                    set on_edge 1
+                }
+            }
+        }
+        if {!$supply && !$on_edge} {
+            lappend off_edge $name
+        }
+    }
+    judge [expr {[llength $signal_pins] + [llength $supply_pins] == $layout_pins}] \
+        "abstract: [llength $signal_pins] signal and [llength $supply_pins] supply pins, layout $layout_pins"
+    judge [expr {[lsort $supply_pins] eq {VDD VSS}}] "abstract: supply pins [lsort $supply_pins]"
+    judge [expr {![llength $off_edge]}] "abstract: [llength $off_edge] signal pins off the outline and notch edges [lrange $off_edge 0 4]"
+    judge [expr {![dict size $off_layers]}] "abstract: [dict size $off_layers] pins off their layers (signals M1 to M7, supplies M8 and M9) [lrange $off_layers 0 9]"
+
+    # Check the obstructions
+    set blocked {}
+    foreach box [$master getObstructions] {
+        dict incr blocked [[$box getTechLayer] getName]
+    }
+    set blocked_layers [lsort [dict keys $blocked]]
+    judge [expr {$blocked_layers eq {M1 M2 M3 M4 M5 M6 M7 M8 M9}}] "abstract: obstructions on $blocked_layers"
+
+    # Read each timing view back
+    set corners $::env(HANDOFF_CORNERS)
+    foreach corner $corners {
+        set library [read_liberty $out_dir/${design}_$corner.lib]
+        set cell [get_lib_cells ${design}_$corner/$design]
+        judge [expr {[llength $cell] == 1}] "$corner view: cell $design is read back"
+    }
+    puts "handoff: checked [llength $signal_pins] pins of the abstract and [llength $corners] timing views, $failed failed"
+    exit [expr {$failed > 0}]
+}
+
+if {$view eq "check-model"} {
+    # Time the model alone
+    # The wrapper has the block's own ports, taken from the netlist.
+    set corner $::env(HANDOFF_CORNER)
+    read_liberty $out_dir/${design}_$corner.lib
+    set netlist [open $::env(HANDOFF_NETLIST)]
+    set declarations {}
+    set ports {}
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range port]} {
+            lappend declarations "  $direction $range$port;"
+            lappend ports $port
+        } elseif {[regexp {^\s*(wire|\w+_ASAP7)} $line]} {
+            break
+        }
+    }
+    close $netlist
+    set wrapper [open $work_dir/model_$corner.v w]
+    puts $wrapper "module model_top ([join $ports {, }]);"
+    puts $wrapper [join $declarations \n]
+    puts $wrapper "  $design block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $work_dir/model_$corner.v
+    link_design model_top
+
+    # Apply the zero budgets without derates
+    # The model already holds the derated delays.
+    read_zero_budget_sdc $::env(HANDOFF_SDC) {set_driving_cell set_timing_derate}
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+
+    # Compare with the flat figures
+    set failed 0
+    set limit 5.0
+    set figures [open $work_dir/flat_$corner.txt]
+    puts [format "%-14s %-4s %-7s %10s %10s %8s" port side kind flat model diff]
+    while {[gets $figures line] >= 0} {
+        lassign $line port side kind flat_slack flat_arrival
+        if {$kind eq "input"} {
+            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+        } else {
+            set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+        }
+        set model_slack [sta::time_sta_ui [$path slack]]
+        set difference [expr {$model_slack - $flat_slack}]
+        set mark [expr {abs($difference) <= $limit ? "" : "  FAIL"}]
+        if {$mark ne ""} {
+            incr failed
+        }
+        puts [format "%-14s %-4s %-7s %10.2f %10.2f %8.2f%s" $port $side $kind $flat_slack $model_slack $difference $mark]
+    }
+    close $figures
+    puts "handoff: $corner model within $limit ps of flat timing at [expr {22 - $failed}] of 22 port ends, $failed failed"
+    exit [expr {$failed > 0}]
+}
+
+# Read one corner and the final layout
+# Each timing view is written in a session that holds only its own corner.
+# With several corners loaded, the fast view took the slow clock-to-output.
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Read the functional constraints
+set ::clock_tree_built 1
+if {$view eq "abstract"} {
+    read_sdc $::env(HANDOFF_SDC)
+} else {
+    read_zero_budget_sdc $::env(HANDOFF_SDC) {set_driving_cell}
+}
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# Read the parasitics again
+# A set_load after the first read stays untimed until the nets are annotated anew.
+read_spef $::env(HANDOFF_SPEF)
+report_parasitic_annotation
+
+if {$view eq "abstract"} {
+    # Write the detailed abstract
+    set detail_lef $work_dir/$design.detail.lef
+    write_abstract_lef $detail_lef
+
+    # Find what lies in the notch
+    # The die is the bounding square, and the rows leave its northeast quarter
+    # empty. A layer with no shape wholly inside the notch (bloat aside) is
+    # blocked over the L alone, so the SM can route through the notch.
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set side [expr {double([[$block getDieArea] dx]) / $units}]
+    set half [expr {$side / 2}]
+    set notch_edge [expr {$half + 0.5}]
+    set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+    set grid_layers {M8 M9}
+    set in_notch {}
+    set lines [split [read [set file [open $detail_lef]]] \n]
+    close $file
+    set layer ""
+    set section pins
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set section obstructions
+        } elseif {$section eq "obstructions" && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        } elseif {$section eq "obstructions" && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+            if {$x0 > $notch_edge && $y0 > $notch_edge} {
+                dict incr in_notch $layer
+            }
+        }
+    }
+
+    # Write the hand-off abstract
+    # M1 to M7 are blocked as a whole, over the L where the notch is clear.
+    # M8 and M9 keep the shapes of the grid, and the implant and pad layers
+    # that the tool also blocks are left out.
+    set lef [open $out_dir/$design.lef w]
+    set section pins
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set section obstructions
+            puts $lef $line
+            foreach layer $signal_layers {
+                puts $lef "    LAYER $layer ;"
+                if {[dict exists $in_notch $layer]} {
+                    puts stderr "handoff: [dict get $in_notch $layer] shapes of $layer lie in the notch, so it is blocked over the whole square"
+                    puts $lef "     RECT  0 0 $side $side ;"
+                } else {
+                    puts $lef "     RECT  0 0 $side $half ;"
+                    puts $lef "     RECT  0 $half $half $side ;"
+                }
+            }
+            set keep 0
+            continue
+        }
+        if {$section eq "obstructions"} {
+            if {[string trim $line] eq "END"} {
+                set section tail
+            } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+                set keep [expr {$layer in $grid_layers}]
+            }
+            if {!$keep && $section eq "obstructions"} {
+                continue
+            }
+        }
+        puts $lef $line
+    }
+    close $lef
+    puts "handoff: notch clear on [expr {7 - [llength [dict keys [dict filter $in_notch key M\[1-7\]]]]}] of 7 signal layers"
+
+    # Write the constraints as read
+    write_sdc -no_timestamp $out_dir/$design.sdc
+    puts "handoff: abstract and constraints written"
+} else {
+    # Write the timing model of this corner
+    write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
+
+    # Record the flat port figures
+    set figures [open $work_dir/flat_$view.txt w]
+    foreach side {max min} {
+        foreach port $checked_inputs {
+            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+            puts $figures [format "%s %s input %.2f" $port $side [sta::time_sta_ui [$path slack]]]
+        }
+        foreach port $checked_outputs {
+            set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+            puts $figures [format "%s %s output %.2f %.2f" $port $side [sta::time_sta_ui [$path slack]] \
+                [sta::time_sta_ui [$path data_arrival_time]]]
+        }
+    }
+    close $figures
+    puts "handoff: $view view written"
+}

@@ -25,8 +25,8 @@ from it. The RTL is frozen at commit 8e26c08.
 |---|---|---|
 | Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +389.7 ps (shift) |
 | Hold at SS and FF, 10 ps uncertainty | >= 0 | +15.2 ps at SS, +5.7 ps at FF, both modes |
-| Core skew over flops and macro clock pins | <= 80 ps | 56.5 ps (macro internal latency 0 in the kit's views) |
-| Core insertion delay | <= 350 ps | 327.5 ps |
+| Core skew over flops and macro clock pins | <= 80 ps | 54.2 ps (macro internal latency 0 in the kit's views) |
+| Core insertion delay | <= 350 ps | 327.3 ps |
 | Hold buffers | <= 10% of standard-cell area | 3.01% |
 | SLVT cells | <= 28% | 11.89% |
 | Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% (estimate: macro power from abstract models) |
@@ -55,8 +55,12 @@ Closed:
 
 Open:
 
-- The hand-off views (LEF and Liberty abstract, SPEF and netlist as delivered
-  files) are not yet built by a make target.
+- `make handoff` writes the hand-off views (GDS, netlist, SPEF, LEF, Liberty
+  at three corners, SDC and the clock report), but its own check fails: the
+  timing models' clock-to-output arcs are 12 to 32 ps optimistic against flat
+  timing of the layout, because the 5% OCV derate is missing from the output
+  arcs. The hand-off guide tells the SM owner to derate them until this is
+  fixed.
 - Hold at the fast corner has 5.7 ps of slack, the smallest margin in the
   design.
 - The ring scan chain has 46 flip-flops against 401 in each core chain, since
