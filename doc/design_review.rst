@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. Each fault below was shown with a concrete failing
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each fault below was shown with a concrete failing
 case, and each is fixed in the plan and in the interface specification. No
 requirement was eased. The last column names the test or run that covers the
 case. A second review of the plan and requirements added cases 14 to 16.
