@@ -64,6 +64,15 @@ own driver on each input. The 5% derates of the block's sign-off are already
 in the arcs, together with the 10% derate on the macros. Do not derate the
 block instance again.
 
+The model writer keeps derates in the input checks but drops them from the
+clock-to-output arcs. For this reason each model is written from delays that
+already carry the derates (written as SDF, scaled and annotated again), with
+the derates themselves removed. The output buffers at the ports are the
+exception, because an annotated delay there has the port load counted twice.
+Their own delay is therefore not derated, so the clock-to-output arcs are
+short of flat timing by 5% of that one stage. ``make handoff`` fails when any
+checked port differs from flat timing by more than 5 ps.
+
 Paths between ports and internal registers are modelled. The paths from the
 reset ports to the outputs carry a ``set_max_delay`` in the block's
 constraints, and such exceptions are not carried into the models, so the
@@ -98,9 +107,6 @@ memories are characterized.
 Power and IR drop figures rest on estimated macro power, so they are
 estimates.
 
-The clock-to-output arcs of all three models are shorter than flat timing
-of the layout by about 5% of their delay (up to 32 ps at SS, 18 ps at FF).
-The arcs into the block agree with flat timing to within 6 ps. Until this
-is corrected, add a late derate of 1.05 and an early derate of 0.95 to the
-block's output arcs at your level, or take the output timing from the netlist
-and the SPEF.
+The clock-to-output arcs are optimistic by up to 3 ps at SS, 1.4 ps at FF and
+2 ps at TT, which is the missing derate of the output buffers. The input checks
+agree with flat timing to within 0.01 ps.

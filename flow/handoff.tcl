@@ -291,9 +291,6 @@ if {$view eq "abstract"} {
     write_sdc -no_timestamp $out_dir/$design.sdc
     puts "handoff: abstract and constraints written"
 } else {
-    # Write the timing model of this corner
-    write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
-
     # Record the flat port figures
     set figures [open $work_dir/flat_$view.txt w]
     foreach side {max min} {
@@ -308,5 +305,87 @@ if {$view eq "abstract"} {
         }
     }
     close $figures
+
+    # Fold the derates into the delays
+    # write_timing_model drops every derate from the clock-to-output arcs, on
+    # the clock and the data side alike, and keeps them only in the input
+    # checks. The delays are therefore written to SDF, scaled as the
+    # constraints derate them, annotated again and the derates removed. The
+    # factors must follow the on-chip variation section of the constraints,
+    # which the model check enforces.
+    set net_factors {0.95 1.05}
+    set cell_factors {0.95 1.05}
+    set macro_factors {0.90 1.10}
+    set macros {fakeram_256x64 fakeregfile_128x64}
+
+    # Find the drivers of the output ports
+    # Their arcs and the wires to the ports are left to the delay calculator.
+    # Given an annotated driver, the model writer adds its own load table on
+    # top and counts the port load twice (some 14 ps at SS). Their share of the
+    # derate, about 2 ps at SS, stays out of the output arcs.
+    set port_drivers {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [all_outputs]] -filter "direction == output"] {
+        dict set port_drivers [get_full_name [$pin instance]] 1
+    }
+
+    # Write and scale the delays
+    set sdf $work_dir/${design}_$view.sdf
+    write_sdf -digits 4 -include_arcs_from_outputs -compute_unused_arcs $sdf
+    set in [open $sdf]
+    set out [open $sdf.derated w]
+    set block {}
+    set depth 0
+    set scaled 0
+    while {[gets $in line] >= 0} {
+        if {!$depth && ![regexp {^\s*\(CELL\s*$} $line]} {
+            puts $out $line
+            continue
+        }
+        lappend block $line
+        incr depth [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
+        if {$depth > 0} {
+            continue
+        }
+        regexp {\(CELLTYPE "([^"]+)"\)} [join [lrange $block 0 2]] -> cell_type
+        regexp {\(INSTANCE\s*([^)]*)\)} [join [lrange $block 0 3]] -> instance
+        if {[dict exists $port_drivers $instance]} {
+            set block {}
+            continue
+        }
+        foreach row $block {
+            if {[regexp {\((IOPATH|INTERCONNECT) \S+ (\S+)} $row -> kind to]} {
+                if {$kind eq "INTERCONNECT"} {
+                    if {[string first / $to] < 0} {
+                        continue
+                    }
+                    lassign $net_factors early late
+                } else {
+                    lassign [expr {$cell_type in $macros ? $macro_factors : $cell_factors}] early late
+                }
+                set scaled_row ""
+                set at 0
+                foreach {whole min max} [regexp -all -inline -indices {\(([-0-9.e]+)::([-0-9.e]+)\)} $row] {
+                    append scaled_row [string range $row $at [lindex $whole 0]-1]
+                    append scaled_row [format "(%.4f::%.4f)" [expr {[string range $row {*}$min] * $early}] \
+                        [expr {[string range $row {*}$max] * $late}]]
+                    set at [expr {[lindex $whole 1] + 1}]
+                }
+                set row "$scaled_row[string range $row $at end]"
+                incr scaled
+            }
+            puts $out $row
+        }
+        set block {}
+    }
+    close $in
+    close $out
+    read_sdf $sdf.derated
+    unset_timing_derate
+    file delete $sdf $sdf.derated
+    puts "handoff: $view delays derated on $scaled arcs, [dict size $port_drivers] port drivers left as calculated"
+    report_annotated_delay -to_out_ports
+
+    # Write the timing model of this corner
+    write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
     puts "handoff: $view view written"
 }
