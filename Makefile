@@ -33,7 +33,8 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the RTL to the GDS, then the project's own checks
+# Whole sign-off from the RTL to the GDS, then the project's own checks and
+# the hand-off views
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
 signoff:
@@ -43,10 +44,10 @@ signoff:
 	    { echo "signoff/power_sources.toml differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed=$$((failed + 1)); \
-	for check in check-scan check-reset-x check-clocks check-floorplan; do \
+	for check in check-scan check-reset-x check-clocks check-floorplan handoff; do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 5 steps failed"; \
+	echo "signoff: $$failed of 6 steps failed"; \
 	[ $$failed -eq 0 ]
 
 # Continuous integration

@@ -51,16 +51,19 @@ Closed:
 - Synthesis, floorplan, 17 scan chains, clock tree, routing with no overflow
   and no violation, fill and GDS, signed off in the functional and shift modes.
 - The project's own scan shift, reset, clock and floorplan checks.
+- The hand-off views: GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty
+  at the slow, typical and fast corners, SDC and the clock reports, built by
+  `make handoff` (part of `make signoff`) and described in the hand-off guide.
+  They were built and checked from the build of run signoff-3.
 - RTL freeze and the outline sized for 50% starting utilization.
 
 Open:
 
-- `make handoff` writes the hand-off views (GDS, netlist, SPEF, LEF, Liberty
-  at three corners, SDC and the clock report), but its own check fails: the
-  timing models' clock-to-output arcs are 12 to 32 ps optimistic against flat
-  timing of the layout, because the 5% OCV derate is missing from the output
-  arcs. The hand-off guide tells the SM owner to derate them until this is
-  fixed.
+- The timing models of the hand-off views keep their clock-to-output arcs 0.8
+  to 2.9 ps optimistic against flat timing, from the output buffers, whose
+  delay cannot carry the derate into the model. The hand-off check holds every
+  port arc to flat timing within 5 ps, and the hand-off guide states the
+  residual.
 - Hold at the fast corner has 5.7 ps of slack, the smallest margin in the
   design.
 - The ring scan chain has 46 flip-flops against 401 in each core chain, since
