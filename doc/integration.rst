@@ -79,3 +79,11 @@ Scan has 17 chains: chains 0 to 15 on ``core_clk`` and chain 16 on
 ``ring_clk``. Shift with ``test_mode = 1`` and ``scan_en = 1``, both clocks at
 100 MHz or slower. The scan flip-flops have only an inverting output, so a
 chain can invert, and the shift simulation states the polarity of each chain.
+
+Hand-off
+--------
+
+The GDS, the scan-inserted netlist, the SPEF, the LEF abstract, a Liberty
+timing model for each of the slow, typical and fast corners, the functional
+SDC and the clock reports are built by ``make handoff`` into
+``build/handoff``. The hand-off guide describes each file and its caveats.
