@@ -19,6 +19,7 @@ route-2      GDS                +48.4   0       +9.2   0        0     \-      1c
 tree-1       GDS                +74.0   0       +8.4   0        0     \-      831cbab
 outline-1    GDS                +44.1   0       +7.0   0        0     \-      30936b7
 signoff-3    sign-off, all      +55.7   0       +5.7   0        0     6,638   831cbab
+signoff-4    sign-off, all      +55.7   0       +5.7   0        0     6,638   5c4fa58
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and

@@ -10,16 +10,17 @@ is left to the SM's dispatch.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run signoff-3: A banks in the west arm,
+The picture shows the routed design of runs signoff-3 and signoff-4: A banks in the west arm,
 B banks in the south arm, accumulator banks at the corner's south edge, and the
 arithmetic in the corner.
 
 ## Targets and results
 
 The design is signed off: the whole sign-off command gave SIGNOFF PASS in both
-modes, and the project's own checks passed, in run signoff-3. That run built
-commit 831cbab from a clean checkout with `make signoff`. Every figure below is
-from it. The RTL is frozen at commit 8e26c08.
+modes, and the project's own checks and the hand-off views passed, in run
+signoff-4. That run built commit 5c4fa58 from a clean checkout with
+`make signoff`. Every figure below is from it. The RTL is frozen at commit
+8e26c08.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -54,7 +55,7 @@ Closed:
 - The hand-off views: GDS, scan-inserted netlist, SPEF, LEF abstract, Liberty
   at the slow, typical and fast corners, SDC and the clock reports, built by
   `make handoff` (part of `make signoff`) and described in the hand-off guide.
-  They were built and checked from the build of run signoff-3.
+  They were built and checked in run signoff-4.
 - RTL freeze and the outline sized for 50% starting utilization.
 
 Open:
