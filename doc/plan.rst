@@ -374,6 +374,9 @@ standard cells  about 35,000 after synthesis at MULTS = 16 (run synth-1),
                 setting is 100,000, and synthesis may hold 150,000
 utilization     50% at freeze over the whole L, which sets the outline; the
                 corner at 55% or less of its free area before repair
+outline         the specification's outline, fixed at RTL freeze: the
+                bounding square of side 229.5 um, held to 52,669 to
+                52,671 um2 of die area as a goal of the limits
 setup           SS, 5% OCV, 40 ps uncertainty, met after routing; placed
                 slack within 5% of the period (-62 ps) at the trial netlist
 hold            SS and FF, 10 ps uncertainty
