@@ -69,7 +69,10 @@ One module stands in each file of ``rtl/``. The multiplier count is the
 parameter ``MULTS``. Only 16 meets both the latency bound and the pass budget
 with one product path: at 32 a step every two cycles needs a second tree and
 limb shifter and three-input slot adds, and at 8 the fourth product leaves the
-tree in cycle 11 and the write lands after the bound.
+tree in cycle 11 and the write lands after the bound. The step datapath and
+the slice multiplier array stop elaboration with ``$fatal`` at any other value,
+in synthesis and in every simulator, because the datapath built at another
+count would be wrong without a message.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,15 @@ module tc_slice_mul_array #(
   output wire [MULTS*28-1:0] slice_product
 );
 
+  // Stop at a multiplier count other than 16
+  // The slices of both significands pair up as a 4 x 4 square, so any other
+  // count would elaborate into a wrong datapath.
+  generate
+    if (MULTS != 16) begin : unsupported_mults
+      $fatal(1, "MULTS = %0d: the slice multiplier array implements 16 multipliers only", MULTS);
+    end
+  endgenerate
+
   // Track the product through both stages
   reg       partial_valid;
   reg [1:0] partial_index;

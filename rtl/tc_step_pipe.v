@@ -22,6 +22,15 @@ module tc_step_pipe #(
   output wire [9:0]  result_tag
 );
 
+  // Stop at a multiplier count other than 16
+  // The slices of both significands pair up as a 4 x 4 square, so any other
+  // count would elaborate into a wrong datapath.
+  generate
+    if (MULTS != 16) begin : unsupported_mults
+      $fatal(1, "MULTS = %0d: the step datapath implements 16 multipliers only", MULTS);
+    end
+  endgenerate
+
   // Unpack in cycle t
   wire [3:1]  step_phase;
   wire        mul_valid;
