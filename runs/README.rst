@@ -26,7 +26,8 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Two records have no row: checks-1 shows each of the project's own checks
-failing once on a bad input, and mutants-1 gives the mutant survivors with the
-tests that answered them. The figures that later whole sign-off runs are held
+Three records have no row: checks-1 shows each of the project's own checks
+failing once on a bad input, mutants-1 gives the mutant survivors with the
+tests that answered them, and bench-1 shows the testbench deriving its step
+timing from the capability register. The figures that later whole sign-off runs are held
 to stand in ``signoff.csv``, written by run signoff-3.

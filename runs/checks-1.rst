@@ -17,6 +17,10 @@ resolve unit bench               a corrupted expected value, five RTL      1 cas
                                  mutants
 top-level bench                  a corrupted expected word; faults in a    each failed, the watchdog fired on a stub
                                  scratch behavioural tile
+top-level bench                  capability register reading 12 in a       every run stopped at core cycle 39
+                                 scratch RTL copy
+top-level bench                  capability register reading 8 in a        every run failed the step interval check
+                                 scratch RTL copy
 floorplan and scan check         accumulator bank 5 rotated from N to S    macro_orientation and macro_pairs failed
 floorplan and scan check         a synchronizer first stage moved to a     chain_ends and chain_links failed
                                  chain end in the chain record
