@@ -20,7 +20,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
-	CTS_ARGS="$(PNR_CTS_ARGS)"
+	CTS_ARGS="$(PNR_CTS_ARGS)" \
+	POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/route_repair.tcl
 
 # Stages
 # A stage reruns when the hash of its inputs differs from the one that its
@@ -81,6 +82,7 @@ pnr_global_route_steps = do-5_1_grt pnr-tree-sdc.5_1_grt pnr-report.global_route
 pnr_global_route_output = $(PNR_RESULTS)/5_1_grt.odb
 
 pnr_detail_route_after = global_route
+pnr_detail_route_inputs = $(PNR_ROOT)/tools/route_repair.tcl
 pnr_detail_route_steps = do-5_2_route pnr-route-summary
 pnr_detail_route_output = $(PNR_RESULTS)/5_2_route.odb
 
@@ -114,7 +116,7 @@ endef
 
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
-.PHONY: floorplan place cts route final pnr layout-image layout-picture check-floorplan pnr-force \
+.PHONY: floorplan place cts route final pnr hold-stages layout-image layout-picture check-floorplan pnr-force \
 	pnr-read-netlist pnr-write-placed pnr-route-summary pnr-check-fill pnr-write-final
 
 floorplan: $(PNR_DIR)/grid.hash
@@ -195,6 +197,17 @@ pnr-report.%:
 	    --eval 'pnr-report: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/report_stage.tcl' pnr-report \
 	    > $(PNR_DIR)/report_$*.log 2>&1
 	grep "^report_stage\|^worst slack\|^tns" $(PNR_DIR)/report_$*.log
+
+# Trace hold at the ends listed in HOLD_ENDS_FILE through the tree, global route and final stages
+hold-stages:
+	for step in cts:4_cts global_route:5_1_grt final:6_final; do \
+	    stage=$${step%%:*}; odb=$${step##*:}; \
+	    cd $(PNR_DIR) && $(ORFS) PNR_DIR=$(PNR_DIR) REPORT_STAGE=$$stage \
+	        REPORT_ODB=$$odb.odb REPORT_SDC=$$odb.sdc HOLD_ENDS_FILE=$(abspath $(HOLD_ENDS_FILE)) \
+	        --eval 'pnr-report: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/hold_stages.tcl' pnr-report \
+	        > $(PNR_DIR)/hold_stages_$$stage.log 2>&1; \
+	    grep "^hold_stages" $(PNR_DIR)/hold_stages_$$stage.log; \
+	done
 
 # Summarize the routers' results
 pnr-route-summary:
