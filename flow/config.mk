@@ -69,6 +69,13 @@ export MIN_CLK_ROUTING_LAYER = M6
 # cells supply cheaply.
 export HOLD_SLACK_MARGIN = 10
 
+# Hold is repaired once more on the routed and extracted design. The repair
+# before routing reads estimated clock wires, and on the worst scan links
+# these put the launch earlier against the gated capture branch once routed.
+# The extra 2 ps cover the sign-off extraction, which read up to 1.4 ps less
+# hold than the flow's own on those ends.
+export ROUTED_HOLD_MARGIN = 12
+
 # Routing
 # Signals may use M1 to M7, but the router is kept off M1, which holds the
 # cell pins. With M1 open it took ten times as long and left six violations
