@@ -20,14 +20,18 @@ tree-1       GDS                +74.0   0       +8.4   0        0     \-      83
 outline-1    GDS                +44.1   0       +7.0   0        0     \-      30936b7
 signoff-3    sign-off, all      +55.7   0       +5.7   0        0     6,638   831cbab
 signoff-4    sign-off, all      +55.7   0       +5.7   0        0     6,638   5c4fa58
+hold-1       GDS, sign-off      +55.7   0       +11.4  0        0     6,641   045e850
+             slack
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Three records have no row: checks-1 shows each of the project's own checks
+Five records have no row: checks-1 shows each of the project's own checks
 failing once on a bad input, mutants-1 gives the mutant survivors with the
-tests that answered them, and bench-1 shows the testbench deriving its step
-timing from the capability register. The figures that later whole sign-off runs are held
+tests that answered them, bench-1 shows the testbench deriving its step
+timing from the capability register, mults-1 shows elaboration stopping at a
+multiplier count other than 16, and scan-en-1 times the scan enable in the
+shift mode on the layout of run signoff-4. The figures that later whole sign-off runs are held
 to stand in ``signoff.csv``, written by run signoff-3.
