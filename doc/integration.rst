@@ -77,7 +77,9 @@ Scan
 
 Scan has 17 chains: chains 0 to 15 on ``core_clk`` and chain 16 on
 ``ring_clk``. Shift with ``test_mode = 1`` and ``scan_en = 1``, both clocks at
-100 MHz or slower. The scan flip-flops have only an inverting output, so a
+100 MHz or slower. ``scan_en`` may change between shift and capture within the
+shift mode's port budget of 0 to 500 ps after the mean clock arrival, against
+either clock, which sign-off times. The scan flip-flops have only an inverting output, so a
 chain can invert, and the shift simulation states the polarity of each chain.
 
 Hand-off

@@ -206,9 +206,12 @@ core clock  ``core_clk``    1.25 ns                     10 ns
 ring clock  ``ring_clk``    5.0 ns, asynchronous        10 ns
 =========== =============== =========================== =========
 
-The modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en``
-are held at 1 by case analysis and both clocks run at 10 ns. The core clock has
-40 ps of setup and 10 ps of hold uncertainty.
+The modes are ``func`` and ``shift``. In shift, ``test_mode`` is held at 1 by
+case analysis and both clocks run at 10 ns. ``scan_en`` is timed there as a
+tester input with the mode's port budget of 0 to 500 ps against each clock, so
+its tree to every scan flip-flop and clock gate and the capture paths are timed
+at the shift period. The core clock has 40 ps of setup and 10 ps of hold
+uncertainty.
 
 Each domain has an active-low reset that enters through its own two-flop
 synchronizer. All flip-flops then use synchronous reset, because no ASAP7 scan
@@ -352,7 +355,10 @@ macro input paths: 1,824 live macro inputs (the 512 write-mask pins are tied)
 each need about 50 ps of hold. To keep within it, the macros are clocked about
 30 ps ahead of their input registers (inside the skew target), hold repair may
 use the kit's HB delay cells, and the flow's SDC leaves ``scan_en`` and
-``test_mode`` free so that shift paths get hold repair too. The ring clock has
+``test_mode`` free so that shift paths get hold repair too. Repair aims for
+10 ps of hold before routing. The estimate of the clock wires at global route
+can be several picoseconds off the routed clock, so hold is repaired once more
+on the extracted routed design, to 12 ps at the ends under that margin. The ring clock has
 its own small tree from the notch edge.
 
 DFT
