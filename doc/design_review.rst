@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Each fault below was shown with a concrete failing
 case, and each is fixed in the plan and in the interface specification. No
 requirement was eased. The last column names the test or run that covers the
-case. A second review of the plan and requirements added cases 14 to 16.
+case. A second review of the plan and requirements added cases 14 to 16, and a
+review of the signed-off design added cases 17 to 21.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,41 @@ case. A second review of the plan and requirements added cases 14 to 16.
        start falls in the reset is dropped whole.
      - Bench run ``ring_reset``, with a frame in the first ring cycle after the
        reset and payload bytes that look like headers.
+   * - 17
+     - The shift mode holds ``scan_en`` at 1, so the net from the pin to 6,473
+       scan flip-flops and every clock gate's test enable is never timed at
+       sign-off, though a tester drives it between shift and capture.
+     - medium
+     - The shift mode times ``scan_en`` as a tester input with the mode's port
+       budget against both clocks. No path missed, so the tree is unchanged.
+     - Run scan-en-1, then the sign-off slack check in every whole sign-off.
+   * - 18
+     - ``MULTS`` at 8 or 32 elaborates into a wrong datapath with no message.
+     - medium
+     - The step datapath and the slice multiplier array stop elaboration at any
+       value other than 16. The netlist at 16 is unchanged.
+     - Run mults-1.
+   * - 19
+     - The testbench assumes 16 multipliers (a fixed step interval of 4 and
+       waits sized for 32,768 cycles a pass), so it cannot judge a tile with
+       another count.
+     - low
+     - The bench reads the capability register first in every run and derives
+       the interval, the pass length and the waits from it. A count that does
+       not divide 64 fails the run.
+     - Run bench-1, with a register reading 12 and 8 in scratch copies.
+   * - 20
+     - The README gives 136.0 mW in the macros without saying that it holds
+       both the macros' own Liberty power and the specification's estimate.
+     - low
+     - The README gives both shares and states that the drop is conservative
+       for this reason.
+     - Release record signoff-5.
+   * - 21
+     - Hold at the fast corner is +5.7 ps against a repair aim of 10 ps. The
+       last repair before routing read estimated clock wires, and detailed
+       routing took 8.4 ps from scan links into gated branches.
+     - medium
+     - Hold is repaired once more on the extracted routed design, to 12 ps at
+       the ends under it.
+     - Run hold-1, then every whole sign-off.
