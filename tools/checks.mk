@@ -55,10 +55,12 @@ check-reset-x:
 
 # Report clock arrival, skew, hold buffers, SLVT and utilization
 # The final layout takes the sign-off SPEF when it is newer than the DEF, since
-# an older one belongs to an earlier layout, and else the flow's own SPEF.
+# an older one belongs to an earlier layout, and else the flow's own SPEF. A
+# SPEF named in CHECK_SPEF must exist.
 check-clocks:
 	@test -f $(CHECK_DEF) || { echo "check-clocks: $(CHECK_DEF) is missing (CHECK_STAGE=placed reads the placed layout)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
+	@if [ -n "$(CHECK_SPEF)" ] && [ ! -f "$(CHECK_SPEF)" ]; then echo "check-clocks: $(CHECK_SPEF) is missing"; exit 1; fi
 	@spef="$(CHECK_SPEF)"; \
 	if [ -z "$$spef" ] && [ "$(CHECK_STAGE)" = final ]; then \
 	    if [ -f $(CHECK_SIGNOFF_SPEF) ] && [ $(CHECK_SIGNOFF_SPEF) -nt $(CHECK_DEF) ]; then \
