@@ -36,7 +36,7 @@ signoff-early: place
 # Whole sign-off from the RTL to the GDS, then the project's own checks and
 # the hand-off views
 # Every check runs even when an earlier one fails, and the target fails at
-# the end if any did.
+# the end if any did. The clock report reads the sign-off extraction only.
 signoff:
 	$(MAKE) --no-print-directory pnr
 	python3 scripts/power_sources.py --def $(BUILD)/pnr/final.def --out $(BUILD)/power_sources.toml
@@ -45,7 +45,7 @@ signoff:
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed=$$((failed + 1)); \
 	for check in check-scan check-reset-x check-clocks check-floorplan handoff; do \
-	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed of 6 steps failed"; \
 	[ $$failed -eq 0 ]
