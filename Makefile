@@ -21,11 +21,13 @@ FORCE:
 SIGNOFF_CONFIG := signoff/soapberry_tc.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,goals,coverage,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early signoff ci
 
-# Bench, goals and mutants on the RTL
+# Bench, coverage and mutants on the RTL
+# The goals wait for the whole sign-off, since the outline goal needs the
+# routed layout. The bench fails by itself on the latency and overhead limits.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 

@@ -77,7 +77,7 @@ The test command is:
     make ci
 
 It runs the reference model check, the unit benches of the step datapath, the
-sign-off function checks (lock, design, bench, goals, coverage, mutants), synthesis and
+sign-off function checks (lock, design, bench, coverage, mutants), synthesis and
 placement through detailed placement, the equivalence of the placed netlist
 with the RTL, the sign-off early run on the placed design, and the floorplan and
 scan check. It prints a closing line `ci: N passed, N failed`.
