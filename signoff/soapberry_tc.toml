@@ -60,6 +60,13 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters through a two-flop reset synchronizer, and test_mode alone lets the pin past it"
 
+# Reset pins in the shift mode, where test_mode takes them past their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 each reset pin bypasses its synchronizer and reaches the flip-flops directly, as the tester's reset under the shift clocks; the pins are bounded by set_max_delay, and scan_en is no longer held, so these paths are searched in the shift mode"
+
 # Single-bit crossings: the reset of each domain into the other, and the handshake requests and acknowledges
 [[crossing]]
 scheme = "synchroniser"
