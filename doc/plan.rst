@@ -232,9 +232,11 @@ domain, because a shorter pulse can fall between two ring clock edges.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8e26c08, the last commit that changed ``rtl/``.
-From there on an RTL change needs a reason from a report, a review or a
-failing test, and goes through the same review as the plan. The outline is
+The RTL is frozen at commit 8e26c08. From there on an RTL change needs a
+reason from a report, a review or a failing test, and goes through the same
+review as the plan. One change has followed, from the design review's case 18:
+the elaboration check on ``MULTS`` (commit 7199189), which leaves the netlist
+at 16 byte for byte the same (run mults-1). The outline is
 sized from the scan-inserted netlist of this RTL (see Floorplan).
 
 Floorplan

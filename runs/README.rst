@@ -22,6 +22,11 @@ signoff-3    sign-off, all      +55.7   0       +5.7   0        0     6,638   83
 signoff-4    sign-off, all      +55.7   0       +5.7   0        0     6,638   5c4fa58
 hold-1       GDS, sign-off      +55.7   0       +11.4  0        0     6,641   045e850
              slack
+signoff-5    sign-off, stopped  \-      \-      \-     0        0     \-      0403c0e
+             (first try)
+signoff-5    sign-off, all but  +55.7   0       +11.4  0        0     6,641   3182e90
+             crossings (record)
+signoff-5    sign-off, release  +55.7   0       +11.4  0        0     6,641   655ff84
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and
@@ -34,4 +39,4 @@ tests that answered them, bench-1 shows the testbench deriving its step
 timing from the capability register, mults-1 shows elaboration stopping at a
 multiplier count other than 16, and scan-en-1 times the scan enable in the
 shift mode on the layout of run signoff-4. The figures that later whole sign-off runs are held
-to stand in ``signoff.csv``, written by run signoff-3.
+to stand in ``signoff.csv``, written by the record run of signoff-5.

@@ -1,5 +1,5 @@
 scan-en-1: scan enable timed in the shift mode
-=============================================
+==============================================
 
 Both sign-off modes used to hold ``scan_en`` by case analysis, at 0 in the
 functional mode and at 1 in the shift mode. The net from the pin to the 6,473
