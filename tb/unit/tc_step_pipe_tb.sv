@@ -2,10 +2,16 @@
 
 `timescale 1ns / 1ps
 
-module tc_step_pipe_tb;
+module tc_step_pipe_tb #(
+  parameter MULTS = 16
+);
 
-  localparam LATENCY      = 13;
-  localparam SLOT_LATENCY = 9;
+  // Derive the step timing from the multiplier count
+  // The last product enters the multipliers STEP_CYCLES - 1 cycles after the
+  // step and reaches the slots six cycles later. Resolve and round add four.
+  localparam STEP_CYCLES  = 64 / MULTS;
+  localparam SLOT_LATENCY = STEP_CYCLES + 5;
+  localparam LATENCY      = SLOT_LATENCY + 4;
   localparam MAX_STEPS    = 8192;
   localparam WIDE         = 4352;
   localparam SHOWN        = 10;
@@ -29,7 +35,16 @@ module tc_step_pipe_tb;
   wire [63:0] result;
   wire [9:0]  result_tag;
 
-  tc_step_pipe dut (
+  // Stop at a multiplier count without a known step timing
+  generate
+    if (MULTS != 16 && MULTS != 32) begin : unsupported_mults
+      $fatal(1, "MULTS = %0d: the testbench knows the step timing at 16 and 32 multipliers only", MULTS);
+    end
+  endgenerate
+
+  tc_step_pipe #(
+    .MULTS (MULTS)
+  ) dut (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -131,7 +146,7 @@ module tc_step_pipe_tb;
     end
   endfunction
 
-  // Check the slot file in t+9 and the result in t+13
+  // Check the slot file and the result at their latencies
   always @(negedge clk) begin
     if (!rst) begin
       if (dut.acc_valid === 1'b1) begin
@@ -209,7 +224,16 @@ module tc_step_pipe_tb;
         steps = steps + 1;
         @(negedge clk);
         step_valid = 1'b0;
-        repeat ({24'd0, gap} + 32'd3) @(negedge clk);
+        repeat (STEP_CYCLES - 1) @(negedge clk);
+
+        // Drive the operands unknown once their hold time is over
+        // A stage that still reads them then puts X into the slot file or
+        // the result, which steps at the full rate would hide.
+        if (gap != 8'd0) begin
+          {c, a0, a1, a2, a3, b0, b1, b2, b3} = {9{64'bx}};
+          step_tag = 10'bx;
+          repeat (gap) @(negedge clk);
+        end
         if (steps % 1000 == 0)
           $display("%0d steps issued, %0d results checked", steps, result_checks);
       end
@@ -227,6 +251,8 @@ module tc_step_pipe_tb;
       $fatal(1);
     end
 
+    $display("MULTS = %0d: a step every %0d cycles, slot file after %0d and result after %0d", MULTS, STEP_CYCLES,
+             SLOT_LATENCY, LATENCY);
     repeat (4) @(negedge clk);
     rst = 1'b0;
     repeat (2) @(negedge clk);

@@ -263,6 +263,219 @@ def random_cases(rng, patterns, narrow, wide):
         yield random_operand(rng), [random_operand(rng) for _ in range(4)], [random_operand(rng) for _ in range(4)]
 
 
+def rtl_position(x, y):
+    """Position of a product on the absolute axis as the unpack stage forms it."""
+    return max(1, (x >> 52) & 0x7FF) + max(1, (y >> 52) & 0x7FF) - 2
+
+
+def live_product(x, y):
+    left = finite_term(x)
+    right = finite_term(y)
+    return left is not None and right is not None and left[1] != 0 and right[1] != 0
+
+
+def live_c(c):
+    term = finite_term(c)
+    return term is not None and term[1] != 0
+
+
+def special_flags(c, a, b):
+    """NaN, infinity, infinity sign and negative zero flags of a step."""
+
+    def kind(word):
+        exponent = (word >> 52) & 0x7FF
+        fraction = word & ((1 << 52) - 1)
+        if exponent == 0x7FF:
+            return "nan" if fraction else "inf"
+        return "zero" if exponent == 0 and fraction == 0 else "finite"
+
+    positive_inf = negative_inf = any_nan = False
+    all_negative_zero = kind(c) == "zero" and c >> 63 == 1
+    for x, y in zip(a, b):
+        kinds = {kind(x), kind(y)}
+        sign = (x ^ y) >> 63
+        nan = "nan" in kinds or kinds == {"inf", "zero"}
+        any_nan |= nan
+        if "inf" in kinds and not nan:
+            positive_inf |= not sign
+            negative_inf |= bool(sign)
+        all_negative_zero &= "zero" in kinds and sign == 1
+    if kind(c) == "nan":
+        any_nan = True
+    elif kind(c) == "inf":
+        positive_inf |= not c >> 63
+        negative_inf |= bool(c >> 63)
+    any_nan |= positive_inf and negative_inf
+    return any_nan, not any_nan and (positive_inf or negative_inf), negative_inf, all_negative_zero
+
+
+def flagged_result(step, flags, model):
+    """Result of a step whose sum is its own but whose special flags are given."""
+    nan, infinite, negative, negative_zero = flags
+    if nan:
+        return NAN
+    if infinite:
+        return NEGATIVE_INF if negative else POSITIVE_INF
+    total = exact_sum(*step)
+    if total == 0:
+        return NEGATIVE_ZERO if negative_zero else 0
+    return model.round_exact(total, -2148)
+
+
+def context_clash(step, other, model, late):
+    """Name the first context field of other that step would not notice, or None."""
+    c, a, b = step
+    other_c, other_a, other_b = other
+    if c == other_c:
+        return "c"
+    if exact_sum(other_c, a, b) == exact_sum(c, a, b) and model.step(other_c, a, b) == model.step(c, a, b):
+        return "c value"
+    if live_c(c):
+        position = max(1, (c >> 52) & 0x7FF) + 1073
+        other_position = max(1, (other_c >> 52) & 0x7FF) + 1073
+        if position % 64 == other_position % 64 or position // 64 == other_position // 64:
+            return "c offset or base"
+    for k in range(4):
+        if not live_product(a[k], b[k]):
+            continue
+        position = rtl_position(a[k], b[k])
+        other_position = rtl_position(other_a[k], other_b[k])
+        if position % 64 == other_position % 64:
+            return "product %d offset" % k
+        if position // 64 == other_position // 64:
+            return "product %d base" % k
+        if live_product(other_a[k], other_b[k]) and (a[k] ^ b[k]) >> 63 == (other_a[k] ^ other_b[k]) >> 63:
+            return "product %d sign" % k
+
+    # Check the flags only against the next step's flags
+    # A negative zero flag taken from the previous step changes nothing in a
+    # step whose sum is not zero, so the earlier direction cannot be required.
+    flags = special_flags(c, a, b)
+    other_flags = special_flags(other_c, other_a, other_b)
+    if late and any(flags + other_flags) and flagged_result(step, other_flags, model) == model.step(c, a, b):
+        return "special flags"
+    return None
+
+
+def product_factors(rng, exponent, sign, fraction_bits=52):
+    """Normal a and b whose product has this unbiased exponent and sign."""
+    a_exponent = rng.randint(max(-1022, exponent - 1023), min(1023, exponent + 1022))
+    b_sign = rng.getrandbits(1)
+    shift = 52 - fraction_bits
+    a = pattern(sign ^ b_sign, a_exponent + 1023, rng.getrandbits(fraction_bits) << shift)
+    b = pattern(b_sign, exponent - a_exponent + 1023, rng.getrandbits(fraction_bits) << shift)
+    return a, b
+
+
+def two_path_cases(rng, count, model):
+    """Steps at the full rate whose neighbours differ in every context field."""
+    high = (200, 900)
+    low = (-1000, -200)
+
+    def c_word(kind, sign, centre):
+        if kind == "high":
+            return pattern(sign, rng.randint(1500, 2046), rng.getrandbits(52))
+        if kind == "low":
+            return pattern(sign, rng.randint(1, 500), rng.getrandbits(52))
+        if kind == "near":
+            return pattern(sign, min(2046, max(1, centre + 1023 + rng.randint(-60, 60))), rng.getrandbits(52))
+        if kind == "subnormal":
+            return pattern(sign, 0, rng.getrandbits(52) | 1)
+        return pattern(sign, 0, 0)
+
+    # Build a finite step with its product signs flipped from the last step
+    def finite_step(last, fraction_bits=52, spread=None):
+        last_c, last_a, last_b = last
+        region = low if rtl_position(last_a[0], last_b[0]) > 2044 else high
+        centre = rng.randint(*region)
+        if spread is None:
+            spread = rng.choice([4, 40, 120, 400])
+        a = []
+        b = []
+        for k in range(4):
+            if live_product(last_a[k], last_b[k]):
+                sign = 1 - ((last_a[k] ^ last_b[k]) >> 63)
+            else:
+                sign = rng.getrandbits(1)
+            exponent = min(region[1], max(region[0], centre + rng.randint(-spread, spread)))
+            x, y = product_factors(rng, exponent, sign, fraction_bits)
+            a.append(x)
+            b.append(y)
+        kind = rng.choice(["high", "low", "near", "zero", "subnormal"])
+        return c_word(kind, 1 - (last_c >> 63), centre), a, b
+
+    # Turn one product or c of a finite step into NaN or infinity
+    def special_step(last):
+        c, a, b = finite_step(last)
+        k = rng.randrange(4)
+        sign = rng.getrandbits(1)
+        choice = rng.randrange(6)
+        if choice == 0:
+            c = pattern(sign, 0x7FF, rng.getrandbits(52) | 1)
+        elif choice == 1:
+            a[k], b[k] = pattern(sign, 0x7FF, 0), pattern(rng.getrandbits(1), 0, 0)
+        elif choice == 2:
+            b[k] = pattern(sign, 0x7FF, rng.getrandbits(51) | (1 << 51))
+        elif choice == 3:
+            # Opposite infinities, one on each path
+            even = rng.choice([0, 2])
+            odd = rng.choice([1, 3])
+            a[even] = pattern(b[even] >> 63, 0x7FF, 0)
+            a[odd] = pattern(1 - (b[odd] >> 63), 0x7FF, 0)
+        elif choice == 4:
+            a[k] = pattern(sign, 0x7FF, 0)
+        else:
+            c = pattern(sign, 0x7FF, 0)
+        return c, a, b
+
+    # Cancel four short products with c to an exact zero
+    def cancel_step(last):
+        c, a, b = finite_step(last, fraction_bits=8, spread=8)
+        return model.round_exact(-exact_sum(0, a, b), -2148), a, b
+
+    # Negative zero products of positions away from the last step
+    def negative_zero_step(last):
+        a = []
+        b = []
+        for k in range(4):
+            sign = rng.getrandbits(1)
+            a.append(pattern(sign, 0, 0))
+            b.append(pattern(1 - sign, rng.randint(1, 2046), rng.getrandbits(52)))
+        return NEGATIVE_ZERO, a, b
+
+    steps = []
+    last = (0, [0] * 4, [0] * 4)
+    while len(steps) < count:
+        choice = rng.random()
+        if choice < 0.6:
+            builders = [finite_step]
+        elif choice < 0.85:
+            builders = [special_step]
+        else:
+            builders = [cancel_step, negative_zero_step]
+
+        # Draw the unit again until every step in it clashes with its neighbours
+        for _ in range(500):
+            unit = []
+            previous = last
+            for build in builders:
+                step = build(previous)
+                assert flagged_result(step, special_flags(*step), model) == model.step(*step)
+                unit.append(step)
+                previous = step
+            pairs = list(zip([last] + unit[:-1], unit))
+            if not steps:
+                pairs = pairs[1:]
+            if all(context_clash(first, second, model, True) is None and context_clash(second, first, model, False) is None
+                   for first, second in pairs):
+                break
+        else:
+            raise RuntimeError("no two-path step clashes with its neighbours after 500 draws")
+        steps.extend(unit)
+        last = unit[-1]
+    return steps[:count]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True, help="vector file to write")
@@ -271,6 +484,8 @@ def main():
     parser.add_argument("--narrow", type=int, default=2500, help="steps of normal numbers with narrow exponent spread")
     parser.add_argument("--wide", type=int, default=1000, help="steps of mixed operands of any class")
     parser.add_argument("--overlap", type=int, default=600, help="steps with the limbs of all terms close together")
+    parser.add_argument("--two-path", type=int, default=600,
+                        help="steps at the full rate whose neighbours differ in every context field")
     parser.add_argument("--model-dir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"),
                         help="folder holding tc_model.py")
     options = parser.parse_args()
@@ -291,6 +506,11 @@ def main():
         ("random", list(random_cases(rng, options.patterns, options.narrow, options.wide))),
     ]
 
+    # Draw the full-rate group from its own generator, so the groups above and
+    # their gaps stay exactly as before
+    full_rate = {"two path"}
+    groups.append(("two path", two_path_cases(random.Random("two path %d" % options.seed), options.two_path, tc_model)))
+
     # Write one step a line in hexadecimal: idle cycles after the step, c, a0..a3,
     # b0..b3, the model's result, and the exact sum of the finite terms in units
     # of 2**-2148 as two's complement, which the testbench compares with the slot file
@@ -299,7 +519,10 @@ def main():
         for name, cases in groups:
             for c, a, b in cases:
                 # Most steps follow at the full rate, some after a gap
-                gap = 0 if rng.random() < 0.8 else rng.choice([1, 2, 3, 9, 20])
+                if name in full_rate:
+                    gap = 0
+                else:
+                    gap = 0 if rng.random() < 0.8 else rng.choice([1, 2, 3, 9, 20])
                 expected = tc_model.step(c, list(a), list(b))
                 exact = exact_sum(c, a, b) % (1 << EXACT_BITS)
                 words = [c] + list(a) + list(b) + [expected]
