@@ -10,21 +10,26 @@ SIM_RESOLVE_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_resolve.v tc_round_pack
 BENCH_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv
 BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring run_change test_mode
 
-.PHONY: check-model unit-tests unit-step-pipe unit-resolve bench-sim
+.PHONY: check-model unit-tests unit-step-pipe unit-step-pipe-m32 unit-resolve bench-sim
 
 # Reference model against exact rationals
 check-model:
 	python3 model/check_model.py
 
-unit-tests: unit-step-pipe unit-resolve
+unit-tests: unit-step-pipe unit-step-pipe-m32 unit-resolve
 
-# Step pipeline against the model
-unit-step-pipe:
+# Step pipeline against the model, at 16 and at 32 multipliers
+unit-step-pipe: STEP_MULTS := 16
+unit-step-pipe: STEP_RUN := unit_step_pipe
+unit-step-pipe-m32: STEP_MULTS := 32
+unit-step-pipe-m32: STEP_RUN := unit_step_pipe_m32
+
+unit-step-pipe unit-step-pipe-m32:
 	@mkdir -p $(SIM_DIR)
-	python3 tb/unit/tc_step_pipe_vectors.py --seed $(SIM_SEED) --out $(SIM_DIR)/step_vectors.hex
+	python3 tb/unit/tc_step_pipe_vectors.py --seed $(SIM_SEED) --out $(SIM_DIR)/$(STEP_RUN).hex
 	$(SIM) -v $(SIM_CELL_MODELS) $(SIM_STEP_UNITS) tb/unit/tc_step_pipe_tb.sv --top tc_step_pipe_tb \
-	    --seed $(SIM_SEED) +vectors=$(SIM_DIR)/step_vectors.hex | tee $(SIM_DIR)/unit_step_pipe.log
-	tail -n 1 $(SIM_DIR)/unit_step_pipe.log | grep -qE "^[0-9]+ passed, 0 failed"
+	    -G MULTS=$(STEP_MULTS) --seed $(SIM_SEED) +vectors=$(SIM_DIR)/$(STEP_RUN).hex | tee $(SIM_DIR)/$(STEP_RUN).log
+	tail -n 1 $(SIM_DIR)/$(STEP_RUN).log | grep -qE "^[0-9]+ passed, 0 failed"
 
 # Resolve and round against the model
 unit-resolve:
