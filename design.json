@@ -19,6 +19,7 @@
     "rtl/tc_exact_acc.v",
     "rtl/tc_resolve.v",
     "rtl/tc_round_pack.v",
+    "rtl/tc_step_context.v",
     "rtl/tc_step_pipe.v",
     "rtl/tc_fill_port.v",
     "rtl/tc_cmd_port.v",

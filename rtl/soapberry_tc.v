@@ -1,7 +1,13 @@
 // Soapberry-TC tile
 
+// The derivative sets its multiplier count by a define, since its testbench
+// cannot override parameters.
+`ifndef SOAPBERRY_TC_MULTS
+`define SOAPBERRY_TC_MULTS 16
+`endif
+
 module soapberry_tc #(
-    parameter MULTS = 16
+    parameter MULTS = `SOAPBERRY_TC_MULTS
 ) (
     input          core_clk,
     input          core_rst_n,
@@ -182,7 +188,9 @@ module soapberry_tc #(
     );
 
     // Control
-    tc_sequencer u_sequencer (
+    tc_sequencer #(
+        .MULTS(MULTS)
+    ) u_sequencer (
         .clk(core_clk),
         .rst(core_rst),
         .mode_run(mode_run_core),

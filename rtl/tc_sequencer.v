@@ -1,6 +1,8 @@
 // Pass sequencer
 
-module tc_sequencer (
+module tc_sequencer #(
+    parameter MULTS = 16
+) (
     input        clk,
     input        rst,
     input        mode_run,
@@ -39,9 +41,14 @@ module tc_sequencer (
 
     // Count edges from the issue of the last step
     // Its operands are read two edges after the issue, behind the request
-    // registers next to the banks, and its result is written 15 edges later.
+    // registers next to the banks, and its result is written 15 edges later,
+    // or 13 with two product paths.
     localparam [4:0] TAIL_READ = 5'd2;
-    localparam [4:0] TAIL_WRITE = 5'd17;
+    localparam [4:0] TAIL_WRITE = (MULTS == 32) ? 5'd15 : 5'd17;
+
+    // Issue a step every 64 / MULTS cycles
+    localparam PHASE_BITS = (MULTS == 32) ? 1 : 2;
+    localparam [PHASE_BITS-1:0] PHASE_LAST = {PHASE_BITS{1'b1}};
 
     reg  [2:0]  acc_state;
     reg         pass_hold;
@@ -52,7 +59,7 @@ module tc_sequencer (
     reg  [1:0]  in_use;
     reg  [8:0]  c_limit_q;
     reg         issuing;
-    reg  [1:0]  phase;
+    reg  [PHASE_BITS-1:0] phase;
     reg  [12:0] step_index;
     reg         step_read_q;
     reg  [4:0]  tail;
@@ -167,22 +174,22 @@ module tc_sequencer (
     assign a_free = ~(a_full | in_use);
     assign b_free = ~(b_full | in_use);
 
-    // Issue one step every four cycles
+    // Issue the steps
     always @(posedge clk) begin
         if (rst) begin
             issuing <= 1'b0;
-            phase <= 2'd0;
+            phase <= {PHASE_BITS{1'b0}};
             step_index <= 13'd0;
             step_read_q <= 1'b0;
         end else if (start) begin
             issuing <= 1'b1;
-            phase <= 2'd0;
+            phase <= {PHASE_BITS{1'b0}};
             step_index <= 13'd0;
             step_read_q <= 1'b1;
         end else if (issuing) begin
-            phase <= phase + 2'd1;
-            step_read_q <= (phase == 2'd3);
-            if (phase == 2'd3) begin
+            phase <= phase + 1'b1;
+            step_read_q <= (phase == PHASE_LAST);
+            if (phase == PHASE_LAST) begin
                 step_index <= step_index + 13'd1;
                 if (step_index == LAST_STEP - 13'd1) begin
                     issuing <= 1'b0;
@@ -194,7 +201,7 @@ module tc_sequencer (
     end
 
     // Count down to the last read and the last write
-    wire last_issue = issuing & (phase == 2'd3) & (step_index == LAST_STEP - 13'd1);
+    wire last_issue = issuing & (phase == PHASE_LAST) & (step_index == LAST_STEP - 13'd1);
 
     always @(posedge clk) begin
         if (rst) begin

@@ -1,6 +1,8 @@
 // Operand unpack
 
-module tc_unpack (
+module tc_unpack #(
+  parameter MULTS = 16
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
@@ -18,8 +20,8 @@ module tc_unpack (
   output reg  [3:1]   step_phase,
   output wire         mul_valid,
   output wire [1:0]   mul_index,
-  output wire [52:0]  mul_a,
-  output wire [52:0]  mul_b,
+  output wire [53*MULTS/16-1:0] mul_a,
+  output wire [53*MULTS/16-1:0] mul_b,
   output wire [23:0]  product_base,
   output wire [5:0]   c_base,
   output reg  [53:0]  c_significand,
@@ -37,7 +39,10 @@ module tc_unpack (
   wire [255:0] b_word = {b3, b2, b1, b0};
 
   // Product k enters the multipliers in cycle t+k
-  wire [3:0] product_select = {step_phase, step_valid};
+  // With two paths, products 0 and 1 enter in cycle t and products 2 and 3
+  // in cycle t+1, so the operands are held for two cycles only.
+  wire [3:0] product_select = (MULTS == 32) ? {step_phase[1], step_phase[1], step_valid, step_valid}
+                                            : {step_phase, step_valid};
 
   wire [3:0]   finite;
   wire [3:0]   nan;
@@ -90,10 +95,22 @@ module tc_unpack (
     end
   endgenerate
 
-  assign mul_a = a_selected[52:0] | a_selected[105:53] | a_selected[158:106] | a_selected[211:159];
-  assign mul_b = b_selected[52:0] | b_selected[105:53] | b_selected[158:106] | b_selected[211:159];
+  // Select the operands of each path
+  // Path X takes the even products and path Y, in the upper bits, the odd
+  // ones. The index follows path X.
+  generate
+    if (MULTS == 32) begin : two_paths
+      assign mul_a = {a_selected[105:53] | a_selected[211:159], a_selected[52:0] | a_selected[158:106]};
+      assign mul_b = {b_selected[105:53] | b_selected[211:159], b_selected[52:0] | b_selected[158:106]};
+      assign mul_index = {step_phase[1], 1'b0};
+    end else begin : one_path
+      assign mul_a = a_selected[52:0] | a_selected[105:53] | a_selected[158:106] | a_selected[211:159];
+      assign mul_b = b_selected[52:0] | b_selected[105:53] | b_selected[158:106] | b_selected[211:159];
+      assign mul_index = {step_phase[2] | step_phase[3], step_phase[1] | step_phase[3]};
+    end
+  endgenerate
+
   assign mul_valid = |product_select;
-  assign mul_index = {step_phase[2] | step_phase[3], step_phase[1] | step_phase[3]};
 
   // Classify c
   wire [10:0] c_exponent      = c[62:52];
@@ -128,12 +145,14 @@ module tc_unpack (
       step_phase <= {step_phase[2:1], step_valid};
   end
 
-  // Capture c for the aligner in cycle t+1
+  // Capture c for the aligner
+  // With two paths c is taken at the end of t+1 and aligned at the end of
+  // t+3, which carries it to the first slot add without a second copy.
   wire c_clk;
 
   tc_clock_gate c_gate (
     .clk         (clk),
-    .enable      (step_valid),
+    .enable      ((MULTS == 32) ? step_phase[1] : step_valid),
     .force_open  (rst),
     .test_enable (scan_en),
     .gated_clk   (c_clk)
@@ -144,14 +163,16 @@ module tc_unpack (
     c_offset      <= c_position[5:0];
   end
 
-  // Capture the step context at the end of t+3
-  // The operands are still held then, so the context lives in t+4..t+7
-  // while the limb shifter and the slot adds of this step need it.
+  // Capture the step context while the operands are held
+  // With one path that is the end of t+3, so the context lives in t+4..t+7
+  // while the limb shifter and the slot adds of this step need it. With two
+  // paths the operands change after t+1, so the context is taken at the end
+  // of t+1 and carried one step further by the step context pipeline.
   wire context_clk;
 
   tc_clock_gate context_gate (
     .clk         (clk),
-    .enable      (step_phase[3]),
+    .enable      ((MULTS == 32) ? step_phase[1] : step_phase[3]),
     .force_open  (rst),
     .test_enable (scan_en),
     .gated_clk   (context_clk)

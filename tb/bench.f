@@ -22,6 +22,7 @@ rtl/tc_slot_map.v
 rtl/tc_sram_1r1w_128x64.v
 rtl/tc_sram_sp_256x64.v
 rtl/tc_status_sync.v
+rtl/tc_step_context.v
 rtl/tc_step_pipe.v
 rtl/tc_sync.v
 rtl/tc_unpack.v
