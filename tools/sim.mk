@@ -5,7 +5,7 @@ SIM_SEED ?= 1
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_DIR := $(BUILD)/sim
 SIM_STEP_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_unpack.v tc_slot_map.v tc_c_align.v tc_slice_mul_array.v \
-	tc_product_tree.v tc_limb_shift.v tc_exact_acc.v tc_resolve.v tc_round_pack.v tc_step_pipe.v)
+	tc_product_tree.v tc_limb_shift.v tc_exact_acc.v tc_resolve.v tc_round_pack.v tc_step_context.v tc_step_pipe.v)
 SIM_RESOLVE_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_resolve.v tc_round_pack.v)
 BENCH_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv
 BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring run_change test_mode
