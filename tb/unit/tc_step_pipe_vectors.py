@@ -328,7 +328,7 @@ def context_clash(step, other, model, late):
     other_c, other_a, other_b = other
     if c == other_c:
         return "c"
-    if exact_sum(other_c, a, b) == exact_sum(c, a, b) and model.step(other_c, a, b) == model.step(c, a, b):
+    if exact_sum(other_c, a, b) == exact_sum(c, a, b):
         return "c value"
     if live_c(c):
         position = max(1, (c >> 52) & 0x7FF) + 1073
