@@ -227,8 +227,8 @@ module tc_step_pipe_tb #(
         repeat (STEP_CYCLES - 1) @(negedge clk);
 
         // Drive the operands unknown once their hold time is over
-        // A stage that still reads them then puts X into the slot file or
-        // the result, which steps at the full rate would hide.
+        // A stage that reads them too late then puts X into the slot file or
+        // the result, where operands held over the gap would hide it.
         if (gap != 8'd0) begin
           {c, a0, a1, a2, a3, b0, b1, b2, b3} = {9{64'bx}};
           step_tag = 10'bx;
