@@ -6,6 +6,19 @@ numbers. You load A, B and C through the fill port, start a pass with a
 command, and collect D from the result port. Mode and status are reached
 through the register ring, which runs on its own clock.
 
+Two tiles share this interface and differ only in their number of slice
+multipliers, which sets the pace of a pass:
+
+==================== =========== ============== ============== ==============
+Tile                 Multipliers Step interval  Pass length    Capability
+==================== =========== ============== ============== ==============
+released tile        16          4 cycles       32,768 cycles  16
+``soapberry_tc_m32`` 32          2 cycles       16,384 cycles  32
+==================== =========== ============== ============== ==============
+
+Both are the module ``soapberry_tc``, and the ports, protocols, results, pass
+overhead and step latency bound are the same on both.
+
 Every interface of the core clock is a valid/ready pair. A transfer takes
 place at a rising edge of ``core_clk`` at which both valid and ready are high.
 Once you raise a valid on the command or result side, hold it and its data
@@ -146,11 +159,12 @@ does not hold a kept D (or will not, once the running pass ends) is dropped and
 sets the error bit. A PASS with ACC = 0 that finds a held D in the accumulator
 first drains it through the result port, then waits for its C.
 
-A pass takes 32,768 cycles of steps, one step every four cycles, in the order
-``s``, then ``i``, then ``j``, with ``s`` outermost. It never stalls once started.
-When its last result is written, the accumulator holds D. Unless the pass had
-HOLD = 1, D is then drained through the result port and the accumulator becomes
-empty again as the drain proceeds. The operand buffer of the pass becomes empty
+A pass starts a step every ``64 / multipliers`` cycles and takes
+``524,288 / multipliers`` cycles of steps (see the table of tiles above). The
+steps run in the order ``s``, then ``i``, then ``j``, with ``s`` outermost. A
+pass never stalls once started. When its last result is written, the
+accumulator holds D. Unless the pass had HOLD = 1, D is then drained through
+the result port and the accumulator becomes empty again as the drain proceeds. The operand buffer of the pass becomes empty
 when the pass ends, so the next A and B for it can be taken.
 
 A pass with ACC = 1 and HOLD = 1 chains: D stays in the tile between passes,
@@ -171,19 +185,20 @@ Throughput
 
 With every fill offered as soon as it can be taken and ``res_ready`` held high,
 a pass of ACC = 0 and HOLD = 0 follows the previous one with at most 320 cycles
-of overhead beyond its 32,768 cycles of steps. The tile reports its multiplier
-count in the capability register. The overhead is measured as the number of
-cycles between the last result beats of two passes, less ``524,288 / multipliers``.
+of overhead beyond its cycles of steps, on either tile. The tile reports its
+multiplier count in the capability register. The overhead is measured as the
+number of cycles between the last result beats of two passes, less
+``524,288 / multipliers``.
 
 Step timing at the memories
 ---------------------------
 
 Each step reads the words that hold its four ``a``, its four ``b`` and its
 ``d`` at one clock edge, and writes its rounded result to the same
-accumulator word at a later edge. No more than 16 cycles pass from that read to
-the write. The memories are the kit's ``fakeram_256x64`` (A and B) and
-``fakeregfile_128x64`` (accumulator) macros, which sample address, enables and
-write data at the rising edge of their clock. A testbench that supplies its own
+accumulator word at a later edge. On either tile no more than 16 cycles pass
+from that read to the write. The memories are the kit's ``fakeram_256x64`` (A
+and B) and ``fakeregfile_128x64`` (accumulator) macros, which sample address,
+enables and write data at the rising edge of their clock. A testbench that supplies its own
 models of these macros can therefore measure the latency of every step at
 their pins.
 
@@ -227,7 +242,7 @@ changed as follows:
 ======== =========== ======== ======================================================
 Register Access      Reset    Content
 ======== =========== ======== ======================================================
-0        read        16       capability: the number of slice multipliers
+0        read        16 or 32 capability: the number of slice multipliers
 1        read, write 0x01     mode: bit 0 = run (passes may start), bits 7:1 read 0
 2        read        0x00     status, below
 3        read        0x00     reserved: reads 0, writes are ignored
