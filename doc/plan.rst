@@ -66,13 +66,15 @@ Units and pipeline
 ------------------
 
 One module stands in each file of ``rtl/``. The multiplier count is the
-parameter ``MULTS``. Only 16 meets both the latency bound and the pass budget
-with one product path: at 32 a step every two cycles needs a second tree and
-limb shifter and three-input slot adds, and at 8 the fourth product leaves the
+parameter ``MULTS`` of the top, which takes the define ``SOAPBERRY_TC_MULTS``
+and is 16 where the define is not set. Only 16 meets both the latency bound
+and the pass budget with one product path: at 32 a step every two cycles needs
+a second tree and limb shifter and three-input slot adds, which the derivative
+has (see Derivative soapberry_tc_m32), and at 8 the fourth product leaves the
 tree in cycle 11 and the write lands after the bound. The step datapath and
-the slice multiplier array stop elaboration with ``$fatal`` at any other value,
-in synthesis and in every simulator, because the datapath built at another
-count would be wrong without a message.
+the slice multiplier array stop elaboration with ``$fatal`` at any count other
+than 16 and 32, in synthesis and in every simulator, because the datapath
+built at another count would be wrong without a message.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +117,9 @@ count would be wrong without a message.
    * - limb shifter
      - ``tc_limb_shift``
      - registered shift by 0 to 63 into three chunks
+   * - step context pipeline
+     - ``tc_step_context``
+     - at 32 only, the step context carried one stage further
    * - exact accumulator
      - ``tc_exact_acc``
      - 14 slots of 68 bits, load and add
@@ -236,8 +241,10 @@ The RTL is frozen at commit 8e26c08. From there on an RTL change needs a
 reason from a report, a review or a failing test, and goes through the same
 review as the plan. One change has followed, from the design review's case 18:
 the elaboration check on ``MULTS`` (commit 7199189), which leaves the netlist
-at 16 byte for byte the same (run mults-1). The outline is
-sized from the scan-inserted netlist of this RTL (see Floorplan).
+at 16 byte for byte the same (run mults-1). The derivative's two product paths
+(commit 2e657a9, see Derivative soapberry_tc_m32) leave it the same as well.
+The outline is sized from the scan-inserted netlist of this RTL (see
+Floorplan).
 
 Floorplan
 ---------
@@ -397,4 +404,166 @@ pass            32,768 cycles of steps; at most 320 cycles of overhead per pass
                 (a drain of 256 beats, the pipeline and port latencies)
 hold buffers    at most 10% of standard-cell area
 static drop     3% per rail
+=============== ==========================================================
+
+Derivative soapberry_tc_m32
+---------------------------
+
+The derivative ``soapberry_tc_m32`` is the same tile at ``MULTS = 32``, built
+from the same RTL and the same top, ``soapberry_tc``, with the same ports. Its
+design description sets the define ``SOAPBERRY_TC_MULTS`` to 32. The released
+tile is unchanged. At 16 the RTL elaborates as before, and its synthesized
+netlist is byte for byte that of release 1.0.
+
+Two products enter the multipliers every cycle, so a step starts every two
+cycles and a pass takes 16,384 cycles of steps, in the same order ``s``, ``i``,
+``j``. The capability register reads 32. Fill, drain, the C load, commands,
+the ring, resets and scan are unchanged. The released top-level testbench
+measured both tiles in the simulator, the released tile in release 1.0 (run
+signoff-5) and the derivative on commit 2e657a9. The step latency was the
+same in every run of the derivative.
+
+============================ ============= ====================
+Figure                       Released tile ``soapberry_tc_m32``
+============================ ============= ====================
+multipliers                  16            32
+step interval                4 cycles      2 cycles
+cycles of steps a pass       32,768        16,384
+cycles a pass, measured      33,041        16,657
+pass overhead, measured      273           273
+step latency, measured       15 cycles     13 cycles
+============================ ============= ====================
+
+Product paths
+~~~~~~~~~~~~~
+
+The four products of a step run on two product paths. Path X takes products 0
+and 2, and path Y products 1 and 3. Each path has 16 multipliers of the slice
+multiplier array (0 to 15 on X, 16 to 31 on Y), its own product tree and its
+own limb shifter. Path X keeps the released instance names, and path Y's tree
+and shifter are ``u_step_pipe.path_y.u_product_tree`` and
+``u_step_pipe.path_y.u_limb_shift``. Unpack selects the operands of each path
+2:1, where the one path at 16 selects 4:1.
+
+A product's three chunks fall in three different slots, so each slot takes at
+most one chunk from each path in a cycle. A slot add at 32 is the slot's value
+(c's chunk in its place for the first pair of products) plus chunk X plus chunk
+Y, a three-input add in one cycle. Five terms still need only three bits of
+growth, so the slots stay 68 bits wide.
+
+Step context
+~~~~~~~~~~~~
+
+Besides the products, the limb shifters and slot adds need the step's context:
+the offsets, signs, special flags and result tag from unpack, c's chunks from
+the c aligner, and the slots from the slot map. At 16 a step lasts four cycles,
+so each part is registered once and lives until the slot adds are done with it.
+At 32 the operand registers take the next step at the end of cycle 2, so the
+context must be taken by then, and a register loaded once a step is overwritten
+two cycles later, at the end of cycle 4, before this step's limb shifts and
+slot adds in cycles 5 and 6 (the design review's case 22). The derivative keeps
+each step's context in two ways:
+
+* Unpack registers the context (24 offset bits, 4 signs, 4 special flags and
+  the 10-bit result tag) at the end of cycle 2. The step context pipeline
+  (``tc_step_context``, instance ``u_step_pipe.context_pipe.u_step_context``)
+  registers it once more at the end of cycle 4, into cycles 5 and 6.
+* c's significand and the slot map's bases are registered at the end of
+  cycle 2 instead of cycle 1. The c aligner's chunks and the slot map's slots
+  are then registered at the end of cycle 4 and live in cycles 5 and 6 without
+  a second copy.
+
+The plan asked for the context to be carried two deep from cycle 2 and put
+that at about 220 flops for the whole context. Because c and the slot map take
+their inputs a cycle later, only the 42 bits from unpack need a second
+register, and the step context pipeline has 42 flops.
+
+Pipeline at 32
+~~~~~~~~~~~~~~
+
+Cycles count as in the pipeline at 16, cycle 0 being the operand read.
+
+=========== ===============================================================
+Cycle       Stage
+=========== ===============================================================
+0           all eight operands and c are read and registered
+1           unpack, exponent sums, limb indices; products 0 (X) and 1 (Y)
+            in the first multiplier stage
+2           products 2 and 3 in the first multiplier stage, 0 and 1 in the
+            second; context, c significand and slot-map bases registered
+3           slot map and c aligner, registered at the end of cycle 4;
+            product tree first stage for products 0 and 1
+4           product tree second stage for 0 and 1, first stage for 2 and 3;
+            context into the step context pipeline
+5           limb shifters for products 0 and 1; tree second stage for 2 and 3
+6           slot adds of products 0 and 1, c loaded; limb shifters for 2 and 3
+7           slot adds of products 2 and 3
+8           run carry resolve
+9           run select and leading bit
+10          extract, borrow and sticky
+11          round and pack, registered
+12          result presented to the accumulator bank, written at the cycle's end
+=========== ===============================================================
+
+The result is written 13 edges after the read edge, as the testbench
+measures. Resolve, round and pack and the bank write each hold one step for
+one cycle, as at 16. The sequencer issues a step every two cycles and ends the
+pass 15 edges after the last issue, against 17 at 16.
+
+Size
+~~~~
+
+Synthesis of commit 2e657a9 with the flow's constraints gives these units at
+both counts:
+
+=========================== =========== =========== ===========
+Unit                        Cells at 16 Cells at 32 Flops at 32
+=========================== =========== =========== ===========
+multiplier array            6,679       17,055      2,126
+product tree (path X)       1,484       1,494       300
+limb shifter (path X)       1,213       1,168       185
+path Y tree and shifter                 2,652       482
+exact accumulator           8,001       11,853      1,088
+slot map                    769         777         124
+step context pipeline                   85          42
+unpack                      540         561         105
+c aligner                   574         568         117
+resolve                     8,734       8,509       1,278
+round and pack              303         303         75
+every other unit            6,403       6,817       2,134
+total                       34,700      51,842      8,056
+=========================== =========== =========== ===========
+
+The derivative has 20,537.1 um2 of cells and macros, against 18,273.7 um2 at
+16. The plan put the derivative at about 48,000 cells, so it is 8% over, which
+is within 10%, and the planned size stands. The multiplier array has 2.6 times
+its cells at 16 while its flops only double. Synthesis builds the two arrays
+with over three times the full adders and many more two-input gates, and the
+paths from the operand selects into the first multiplier stage are tighter than
+at 16. The worst of them runs from the a3 operand register to multiplier 27
+through 30 cells.
+
+Floorplan at 32
+~~~~~~~~~~~~~~~
+
+The derivative keeps the released floorplan's rules, L shape, edge
+assignment, pins and macro arrangement. Its outline is sized at its RTL
+freeze. Paths X and Y run side by side from the notch corner towards the slot
+file, each beside its own operand selects. The result skid buffer and output
+registers may leave the corner for the south edge of the south arm.
+
+Budgets at 32
+~~~~~~~~~~~~~
+
+=============== ==========================================================
+Item            Budget
+=============== ==========================================================
+standard cells  about 52,000 after synthesis at MULTS = 32, against a
+                locked ceiling of 96,000
+outline         the released tile's rule, sized at the derivative's RTL
+                freeze
+step latency    at most 16 cycles at the macro pins, 13 by design
+pass            16,384 cycles of steps; at most 320 cycles of overhead per
+                pass
+other items     as for the released tile
 =============== ==========================================================
