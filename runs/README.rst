@@ -33,10 +33,11 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Five records have no row: checks-1 shows each of the project's own checks
+Six records have no row: checks-1 shows each of the project's own checks
 failing once on a bad input, mutants-1 gives the mutant survivors with the
 tests that answered them, bench-1 shows the testbench deriving its step
 timing from the capability register, mults-1 shows elaboration stopping at a
-multiplier count other than 16, and scan-en-1 times the scan enable in the
-shift mode on the layout of run signoff-4. The figures that later whole sign-off runs are held
+multiplier count other than 16, scan-en-1 times the scan enable in the
+shift mode on the layout of run signoff-4, and rtl-reach-1 shows the RTL
+comparison's reach moving with the machine's load. The figures that later whole sign-off runs are held
 to stand in ``signoff.csv``, written by the record run of signoff-5.
