@@ -6,7 +6,8 @@ plan alone. Each fault below was shown with a concrete failing
 case, and each is fixed in the plan and in the interface specification. No
 requirement was eased. The last column names the test or run that covers the
 case. A second review of the plan and requirements added cases 14 to 16, and a
-review of the signed-off design added cases 17 to 21.
+review of the signed-off design added cases 17 to 21, and the review of the
+32-multiplier derivative added cases 22 to 24.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,38 @@ review of the signed-off design added cases 17 to 21.
      - Hold is repaired once more on the extracted routed design, to 12 ps at
        the ends under it.
      - Run hold-1, then every whole sign-off.
+   * - 22
+     - At 32 multipliers steps (0,0,0) and (0,0,1) follow two cycles apart.
+       The operand registers hold step 1 from the end of cycle 2, so a
+       context captured at the end of cycle 3 and c chunks overwritten at
+       the end of cycle 4 sum step 0 with ``c[0][1]`` and write it to
+       ``d[0][1]``.
+     - high
+     - The unpacked context is registered at the end of cycle 2 and carried
+       by the step context pipeline (42 flops) to the slot adds. c and the
+       slot map's bases are registered at the end of cycle 2 as well, so
+       their aligned chunks and slots live in cycles 5 and 6 without a copy.
+     - Unit bench of the step datapath at 32 with 600 back-to-back steps
+       whose neighbours differ in c, exponents, signs and flags (each late
+       context stage fails it in scratch copies), and the released
+       top-level bench at 32 (runs m32-signoff-1 and later).
+   * - 23
+     - If the three-input slot add missed the cycle at placement, the
+       carry-save fallback would add a resolve stage and about 950 flops
+       after the outline was fixed, raising utilization above 50%.
+     - medium
+     - A placed trial of the corner settles the form before the freeze. The
+       three-input add met at +25.8 ps placed, and the outline is sized
+       from the netlist frozen with it.
+     - Run m32-trial-1, then run m32-outline-1.
+   * - 24
+     - Moving unpack and the selects out of the corner does not relieve it:
+       at a side of 242 um the corner's logic is about 58% of its rows.
+     - medium
+     - The selects stay with their arrays and unpack at the notch corner.
+       Global placement puts path X beside the A operand registers in the
+       west arm and path Y beside the B operand registers in the south arm,
+       so the corner holds 39% of its rows at placement and the result
+       strip stays where it was.
+     - Run m32-trial-1 (density by region and the congestion map at
+       placement), and the floorplan check of every derivative build.
