@@ -8,8 +8,8 @@ CHECK_NETLIST ?= $(BUILD)/pnr/$(CHECK_STAGE).v
 CHECK_DEF ?= $(BUILD)/pnr/$(CHECK_STAGE).def
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.json
 CHECK_SPEF ?=
-CHECK_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
-CHECK_FLOW_SPEF ?= $(BUILD)/pnr/results/asap7/$(TOP)/base/6_final.spef
+CHECK_SIGNOFF_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+CHECK_FLOW_SPEF ?= $(PNR_RESULTS)/6_final.spef
 CHECKS_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
 
 CHECK_SIM := poppy sim --threads 4 --seed 1 --timescale 1ns/1ps
@@ -17,7 +17,7 @@ CHECK_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap
 CHECK_MACRO_MODELS := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v
 CHECK_GATE_FILES = -nospecify $(addprefix -v ,$(CHECK_CELL_MODELS) $(CHECKS_DIR)/cell_flavors.v) \
     $(CHECK_MACRO_MODELS) $(CHECK_NETLIST)
-CHECK_RTL_FILES = $(addprefix -v ,$(CHECK_CELL_MODELS)) $(CHECK_MACRO_MODELS) $(RTL_FILES)
+CHECK_RTL_FILES = $(addprefix -v ,$(CHECK_CELL_MODELS)) $(addprefix +define+,$(RTL_DEFINES)) $(CHECK_MACRO_MODELS) $(RTL_FILES)
 
 .PHONY: check-scan check-reset-x check-clocks
 
@@ -70,5 +70,5 @@ check-clocks:
 	    fi; \
 	fi; \
 	scripts/clock_report.tcl --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
-	    --json $(CHECKS_DIR)/clock_report.json \
+	    --json $(CHECKS_DIR)/clock_report.json --macros $(MACROS) \
 	    $(CHECK_CLOCK_ARGS) 2>&1 | tee $(CHECKS_DIR)/clock_report.log | grep -v '^\[INFO'

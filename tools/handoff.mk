@@ -1,10 +1,11 @@
 # Hand-off views on laypnr and OpenSTA
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_DIR ?= $(HANDOFF_ROOT)/build/pnr
-HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
-HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_ROOT)/build/signoff/soapberry_tc
-HANDOFF_CHECKS_DIR ?= $(HANDOFF_ROOT)/build/checks/final
+HANDOFF_BUILD ?= $(HANDOFF_ROOT)/$(or $(BUILD),build)
+PNR_DIR ?= $(HANDOFF_BUILD)/pnr
+HANDOFF_DIR ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_BUILD)/signoff/$(or $(DESIGN),soapberry_tc)
+HANDOFF_CHECKS_DIR ?= $(HANDOFF_BUILD)/checks/final
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 HANDOFF_SDC = $(HANDOFF_ROOT)/constraints/soapberry_tc.func.sdc

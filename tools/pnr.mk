@@ -1,16 +1,22 @@
 # Place and route on laypnr
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_DIR ?= $(PNR_ROOT)/build/pnr
-PNR_CONFIG ?= $(PNR_ROOT)/flow/config.mk
-PNR_NETLIST ?= build/synth/soapberry_tc.v
+PNR_BUILD ?= $(or $(BUILD),build)
+PNR_DIR ?= $(PNR_ROOT)/$(PNR_BUILD)/pnr
+PNR_CONFIG ?= $(PNR_ROOT)/$(or $(FLOW_CONFIG),flow/config.mk)
+PNR_NETLIST ?= $(PNR_BUILD)/synth/soapberry_tc.v
+PNR_MACROS ?= $(or $(MACROS),24)
+PNR_PICTURES ?= $(or $(PICTURES),layout)
 FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE := /usr/local/bin/laypnr
 PNR_VIEWER ?= openroad
 PNR_THREADS := 8
 
-PNR_RESULTS = $(PNR_DIR)/results/asap7/soapberry_tc/base
-PNR_LOGS = $(PNR_DIR)/logs/asap7/soapberry_tc/base
+# The flow files its results under the design's nickname, which each flow
+# configuration sets to the design's name.
+PNR_NICKNAME ?= $(or $(DESIGN),soapberry_tc)
+PNR_RESULTS = $(PNR_DIR)/results/asap7/$(PNR_NICKNAME)/base
+PNR_LOGS = $(PNR_DIR)/logs/asap7/$(PNR_NICKNAME)/base
 PNR_TOOL_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | tail -n 1)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -27,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage reruns when the hash of its inputs differs from the one that its
 # last good run stored in PNR_DIR/STAGE.hash. The inputs take in the stage
 # before, so a change reruns its own stage and all that follow.
-pnr_netlist_inputs = $(PNR_NETLIST) $(wildcard $(PNR_ROOT)/constraints/*) $(PNR_CONFIG) $(PNR_ROOT)/tools/pnr.mk
+pnr_netlist_inputs = $(PNR_NETLIST) $(wildcard $(PNR_ROOT)/constraints/*) $(sort $(PNR_ROOT)/flow/config.mk $(PNR_CONFIG)) \
+	$(PNR_ROOT)/tools/pnr.mk
 pnr_netlist_steps = pnr-read-netlist do-1_synth pnr-keep-sdc.1_synth
 pnr_netlist_output = $(PNR_RESULTS)/1_synth.odb
 
@@ -109,7 +116,7 @@ $(PNR_DIR)/$(1).hash: $(if $(pnr_$(1)_after),$(PNR_DIR)/$(pnr_$(1)_after).hash,$
 	    rm -f $$@; \
 	    echo "pnr: running $(1)"; \
 	    $(MAKE) --no-print-directory -f $(PNR_ROOT)/tools/pnr.mk PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(abspath $(PNR_NETLIST)) \
-	        $(pnr_$(1)_steps) && echo $$$$hash > $$@; \
+	        PNR_CONFIG=$(PNR_CONFIG) PNR_NICKNAME=$(PNR_NICKNAME) $(pnr_$(1)_steps) && echo $$$$hash > $$@; \
 	fi
 	@test -f $$@
 endef
@@ -133,16 +140,16 @@ pnr: $(PNR_DIR)/export.hash $(PNR_DIR)/final.hash
 
 # Shrink the picture for the documents
 layout-image: $(PNR_DIR)/export.hash
-	magick $(PNR_DIR)/layout_placed_full.png -resize 50% -colors 64 $(PNR_ROOT)/doc/layout_placed.png
+	magick $(PNR_DIR)/layout_placed_full.png -resize 50% -colors 64 $(PNR_ROOT)/doc/$(PNR_PICTURES)_placed.png
 
 # Shrink the routed picture for the documents
 layout-picture: $(PNR_DIR)/final.hash
-	magick $(PNR_DIR)/layout_full.png -resize 900x900 -colors 64 $(PNR_ROOT)/doc/layout.png
+	magick $(PNR_DIR)/layout_full.png -resize 900x900 -colors 64 $(PNR_ROOT)/doc/$(PNR_PICTURES).png
 
 check-floorplan: $(PNR_DIR)/export.hash
 	python3 $(PNR_ROOT)/scripts/check_floorplan.py --def $(PNR_DIR)/placed.def \
 	    --global-def $(PNR_DIR)/global.def --config $(PNR_CONFIG) \
-	    --chains $(PNR_DIR)/scan_chains.json
+	    --chains $(PNR_DIR)/scan_chains.json --macros $(PNR_MACROS)
 
 pnr-force:
 

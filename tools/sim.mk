@@ -44,7 +44,7 @@ bench-sim:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for test in $(BENCH_TESTS); do \
 	    echo "bench: $$test"; \
-	    if $(SIM) -v $(SIM_CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) --top soapberry_tc_tb --seed $(SIM_SEED) \
+	    if $(SIM) -v $(SIM_CELL_MODELS) $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(BENCH_FILES) --top soapberry_tc_tb --seed $(SIM_SEED) \
 	        +test=$$test +period_ns=1.25 > $(SIM_DIR)/bench_$$test.log 2>&1 \
 	        && [ "$$(tail -n 1 $(SIM_DIR)/bench_$$test.log)" = "BENCH PASS" ]; then \
 	        echo "  passed"; \

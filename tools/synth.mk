@@ -31,30 +31,30 @@ synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call renew_hash,$(call input_hash,$(SYNTH_INPUTS) $(SYNTH_LIBS),$(TOP) $(MULTS) $(RTL_FILES) $(shell gatesyn --version)))
+	$(call renew_hash,$(call input_hash,$(SYNTH_INPUTS) $(SYNTH_LIBS),$(TOP) $(MULTS) $(RTL_FILES) $(RTL_DEFINES) $(shell gatesyn --version)))
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_DIR)/inputs.sha256
-	PLATFORM_DIR=$(SYNTH_PLATFORM) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCE_SDC) $(MULTS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	PLATFORM_DIR=$(SYNTH_PLATFORM) SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCE_SDC) $(MULTS) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@touch $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 equiv-synth: $(EQCHECK_DIR)/synth/passed
 	@echo "equiv-synth: $(SYNTH_NETLIST) equals the RTL ($(EQCHECK_DIR)/synth/work/eqcheck.log)"
 
 $(EQCHECK_DIR)/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call renew_hash,$(call input_hash,$(SYNTH_NETLIST) $(EQCHECK_INPUTS),$(shell eqcheck --version)))
+	$(call renew_hash,$(call input_hash,$(SYNTH_NETLIST) $(EQCHECK_INPUTS),$(RTL_DEFINES) $(shell eqcheck --version)))
 
 $(EQCHECK_DIR)/synth/passed: $(EQCHECK_DIR)/synth/inputs.sha256
 	@rm -f $@
-	tools/eqcheck/run.sh synth $(@D)/work $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/liberty.txt $(TOP) $(MULTS) $(RTL_FILES)
+	EQCHECK_DEFINES="$(RTL_DEFINES)" tools/eqcheck/run.sh synth $(@D)/work $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/liberty.txt $(TOP) $(MULTS) $(RTL_FILES)
 	@touch $@
 
 equiv-placed: $(EQCHECK_DIR)/placed/passed
 	@echo "equiv-placed: $(PLACED_NETLIST) equals the RTL ($(EQCHECK_DIR)/placed/work/eqcheck.log)"
 
 $(EQCHECK_DIR)/placed/inputs.sha256: $(PLACED_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call renew_hash,$(call input_hash,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_INPUTS),$(shell eqcheck --version)))
+	$(call renew_hash,$(call input_hash,$(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQCHECK_INPUTS),$(RTL_DEFINES) $(shell eqcheck --version)))
 
 $(EQCHECK_DIR)/placed/passed: $(EQCHECK_DIR)/placed/inputs.sha256
 	@rm -f $@
-	tools/eqcheck/run.sh placed $(@D)/work $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/liberty.txt $(TOP) $(MULTS) $(RTL_FILES)
+	EQCHECK_DEFINES="$(RTL_DEFINES)" tools/eqcheck/run.sh placed $(@D)/work $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/liberty.txt $(TOP) $(MULTS) $(RTL_FILES)
 	@touch $@

@@ -35,7 +35,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
-read_rtl -top $top -parameter MULTS=$mults $rtl_files
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        puts "synthesis: define $define"
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines -parameter MULTS=$mults $rtl_files
 link_design
 
 # Keep the clock gates

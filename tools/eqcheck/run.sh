@@ -24,6 +24,9 @@ ref_args=(--top "$top" -G "MULTS=$mults" -o "$work/in/ref.v" --findings "$work/i
 for lib in "${libs[@]}"; do
     ref_args+=(--lib "$lib")
 done
+for define in ${EQCHECK_DEFINES:-}; do
+    ref_args+=(-D "$define")
+done
 if [ "$kind" = placed ]; then
     ref_args+=(--remove-port scan_out)
 fi
