@@ -5,11 +5,46 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
+# Designs
+# Both designs are built from the same RTL and top. DESIGN picks the one that a
+# target works on, for example make DESIGN=soapberry_tc_m32 place.
 TOP := soapberry_tc
-MULTS := 16
-BUILD := build
-DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGNS := soapberry_tc soapberry_tc_m32
+DESIGN ?= soapberry_tc
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN=$(DESIGN) is none of $(DESIGNS))
+endif
+
+# Settings of each design
+design_build.soapberry_tc := build
+design_build.soapberry_tc_m32 := build/m32
+design_json.soapberry_tc := design.json
+design_json.soapberry_tc_m32 := design_m32.json
+design_flow.soapberry_tc := flow/config.mk
+design_flow.soapberry_tc_m32 := flow/m32/config.mk
+design_power.soapberry_tc := signoff/power_sources.toml
+design_power.soapberry_tc_m32 := signoff/power_sources_m32.toml
+design_pictures.soapberry_tc := layout
+design_pictures.soapberry_tc_m32 := layout_m32
+design_macros.soapberry_tc := 24
+design_macros.soapberry_tc_m32 := 24
+
+BUILD := $(design_build.$(DESIGN))
+DESIGN_JSON := $(design_json.$(DESIGN))
+FLOW_CONFIG := $(design_flow.$(DESIGN))
+POWER_SOURCES := $(design_power.$(DESIGN))
+MACROS := $(design_macros.$(DESIGN))
+PICTURES := $(design_pictures.$(DESIGN))
+
+# Read the files and defines of the design description
+# MULTS follows the define SOAPBERRY_TC_MULTS and is 16 without it. Both can
+# be set on the command line, such as MULTS=16 RTL_DEFINES= for a scratch run.
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
 RTL_FILES ?= $(DESIGN_FILES)
+RTL_DEFINES := $(shell python3 -c 'import json, sys; \
+    defines = json.load(open(sys.argv[1])).get("defines") or {}; \
+    print(*([f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else defines))' $(DESIGN_JSON))
+MULTS := $(or $(patsubst SOAPBERRY_TC_MULTS=%,%,$(filter SOAPBERRY_TC_MULTS=%,$(RTL_DEFINES))),16)
 FLOW_HOME ?= /opt/orfs/flow
 
 include $(sort $(wildcard tools/*.mk))
@@ -18,12 +53,19 @@ include $(sort $(wildcard tools/*.mk))
 FORCE:
 
 # Sign-off
-SIGNOFF_CONFIG := signoff/soapberry_tc.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-function signoff-early signoff ci
+.PHONY: check-designs signoff-function signoff-early signoff signoff-layout signoff-command signoff-checks signoff-design ci
+
+# Compare the design descriptions
+# The derivative's description repeats the files, bench and model of the
+# released one, so any edit of design.json has to reach it too.
+check-designs:
+	python3 scripts/check_designs.py --base design.json \
+	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design)))))
 
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
@@ -35,21 +77,41 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Whole sign-off from the RTL to the GDS, then the project's own checks and
-# the hand-off views
-# Every check runs even when an earlier one fails, and the target fails at
-# the end if any did. The clock report reads the sign-off extraction only.
+# Whole sign-off of both designs, side by side
 signoff:
+	scripts/signoff_designs.sh $(DESIGNS)
+
+# Layout of one design for its sign-off
+signoff-layout:
 	$(MAKE) --no-print-directory pnr
 	python3 scripts/power_sources.py --def $(BUILD)/pnr/final.def --out $(BUILD)/power_sources.toml
-	cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml || \
-	    { echo "signoff/power_sources.toml differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
+	cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+	    { echo "$(POWER_SOURCES) differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
+
+# Sign-off command on one design
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+
+# The project's own checks and the hand-off views on one signed-off design
+# Every check runs even when an earlier one fails. The clock report reads the
+# sign-off extraction only.
+signoff-checks:
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || failed=$$((failed + 1)); \
 	for check in check-scan check-reset-x check-clocks check-floorplan handoff; do \
-	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/SS.spef || failed=$$((failed + 1)); \
+	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of 6 steps failed"; \
+	echo "signoff-checks: $(DESIGN): $$failed of 5 checks failed"; \
+	[ $$failed -eq 0 ]
+
+# Whole sign-off of one design from the RTL to the GDS
+# The target fails at the end if any step did.
+signoff-design: signoff-layout
+	@mkdir -p $(BUILD)/signoff; failed=0; \
+	$(MAKE) --no-print-directory signoff-command || failed=1; \
+	$(MAKE) --no-print-directory signoff-checks 2>&1 | tee $(BUILD)/signoff/checks.log || true; \
+	count=$$(sed -n 's/^signoff-checks: .*: \([0-9]*\) of 5 checks failed$$/\1/p' $(BUILD)/signoff/checks.log); \
+	failed=$$((failed + $${count:-5})); \
+	echo "signoff: $(DESIGN): $$failed of 6 steps failed"; \
 	[ $$failed -eq 0 ]
 
 # Continuous integration

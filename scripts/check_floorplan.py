@@ -7,6 +7,7 @@ import glob
 import json
 import os
 import re
+import subprocess
 import sys
 
 HALO_UM = 2.0
@@ -423,12 +424,13 @@ def check_keepouts(results, layout, masters, sites, geometry):
                  if not crowded else f"{len(crowded)} macros have rows or cells within {HALO_UM:g} um, such as {crowded[0]}")
 
 
-def check_macros(results, layout, masters, geometry, margin):
+def check_macros(results, layout, masters, geometry, margin, expected):
     x0, y0, side, half = geometry
     _, macros, _ = cell_boxes(layout, masters)
     bad_orient = [f"{c.name} ({c.orient})" for c, _ in macros if c.orient not in ORIENTATIONS]
-    results.item("macro_orientation", not bad_orient and len(macros) == 24,
-                 f"{len(macros)} macros, all R0 or MY" if not bad_orient else f"{len(bad_orient)} not R0 or MY, such as {bad_orient[0]}")
+    results.item("macro_orientation", not bad_orient and len(macros) == expected,
+                 f"{len(macros)} macros (expected {expected}), all R0 or MY" if not bad_orient
+                 else f"{len(bad_orient)} not R0 or MY, such as {bad_orient[0]}")
 
     # Pins on M4 tracks, and the pin column 10 nm inside an M5 track
     m4_origin, m4_pitch = layout.tracks.get(("M4", "Y"), (12, 48))
@@ -518,19 +520,40 @@ def check_pins(results, layout, geometry):
                  else f"ports outside every group: {problems['ungrouped'][:4]}")
 
 
-def check_settings(results, config):
+def read_settings(config, names):
+    """Values of the flow settings, as make reads them, so that included settings count too."""
+    rule = "show: ; @" + "; ".join(f"echo '{name}=$({name})'" for name in names)
+    run = subprocess.run(["make", "--no-print-directory", "-s", "-f", config, "--eval", rule, "show"],
+                         capture_output=True, text=True)
+    if run.returncode:
+        raise ValueError(run.stderr.strip() or f"make exited with {run.returncode}")
+    return dict(line.split("=", 1) for line in run.stdout.splitlines() if "=" in line)
+
+
+def check_settings(results, layout, config):
     if not config or not os.path.exists(config):
         results.item("routing_layers", False, f"cannot run: no flow settings at {config}")
+        results.item("die_side", False, f"cannot run: no flow settings at {config}")
         return
-    with open(config) as stream:
-        text = stream.read()
-    found = {}
-    for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
-        match = re.search(rf"^\s*(?:export\s+)?{name}\s*\??=\s*(\S+)", text, re.M)
-        found[name] = match[1] if match else None
-    ok = all(value in SIGNAL_LAYERS for value in found.values())
-    results.item("routing_layers", ok, f"signals from {found['MIN_ROUTING_LAYER']} to {found['MAX_ROUTING_LAYER']}"
+    try:
+        found = read_settings(config, ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "DIE_SIDE"))
+    except (OSError, ValueError) as error:
+        results.item("routing_layers", False, f"cannot run: {config} cannot be read: {error}")
+        results.item("die_side", False, f"cannot run: {config} cannot be read: {error}")
+        return
+    ok = all(found.get(name) in SIGNAL_LAYERS for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"))
+    results.item("routing_layers", ok, f"signals from {found.get('MIN_ROUTING_LAYER')} to {found.get('MAX_ROUTING_LAYER')}"
                  f" (allowed {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]})")
+
+    # The die is the bounding square, whose side the settings give
+    xs = [x for x, _ in layout.die]
+    side = layout.um(max(xs) - min(xs))
+    try:
+        wanted = float(found.get("DIE_SIDE", ""))
+    except ValueError:
+        wanted = None
+    results.item("die_side", wanted is not None and abs(side - wanted) < 0.0005,
+                 f"die side {side:g} um, flow settings {found.get('DIE_SIDE') or 'missing'} um")
 
 
 def check_chains(results, layout, masters, record_path):
@@ -635,6 +658,7 @@ def main():
     parser.add_argument("--global-def", help="layout after global placement, before repair")
     parser.add_argument("--config", help="flow settings (config.mk)")
     parser.add_argument("--chains", help="scan chain record (JSON)")
+    parser.add_argument("--macros", type=int, required=True, help="number of macros the design holds")
     parser.add_argument("--lef", action="append", help="LEF files; default the platform's cells and macros")
     arguments = parser.parse_args()
 
@@ -659,9 +683,9 @@ def main():
         check_corner_density(results, arguments.global_def, masters, sites, geometry, True)
         check_corner_density(results, arguments.layout, masters, sites, geometry, False)
         check_keepouts(results, layout, masters, sites, geometry)
-        check_macros(results, layout, masters, geometry, margin)
+        check_macros(results, layout, masters, geometry, margin, arguments.macros)
         check_pins(results, layout, geometry)
-    check_settings(results, arguments.config)
+    check_settings(results, layout, arguments.config)
     check_chains(results, layout, masters, arguments.chains)
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 else 1

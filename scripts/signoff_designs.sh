@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Whole sign-off of several designs
+
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+if [ $# -eq 0 ]; then
+    echo "usage: signoff_designs.sh DESIGN..." >&2
+    exit 2
+fi
+designs="$*"
+mkdir -p build/logs
+
+# Run one make target for a design
+# Every line goes to the design's log and to the terminal behind its name.
+run() {
+    local design="$1" target="$2"
+    make --no-print-directory DESIGN="$design" "$target" 2>&1 \
+        | tee -a "build/logs/signoff_$design.log" | sed -u "s/^/$design: /"
+}
+
+# Build the layouts side by side
+for design in $designs; do
+    : > "build/logs/signoff_$design.log"
+    rm -f "build/logs/signoff_$design.layout" "build/logs/signoff_$design.command"
+    ( run "$design" signoff-layout; echo $? > "build/logs/signoff_$design.layout" ) &
+done
+wait
+
+# Sign off one design at a time, each beside the own checks of the one before
+# The sign-off command holds back its tools until their estimated memory fits
+# in 80% of the machine, and it counts only its own. Two at once could each
+# take that share: the released design alone (48,000 cells) peaked at 7.2 GB
+# in the command itself, with about 2.7 GB more for each OpenROAD run on the
+# database, and the derivative needs half as much again. So the commands run
+# one after the other at full width, and the own checks, which need a few GB,
+# run beside the next design's command.
+for design in $designs; do
+    if [ "$(cat "build/logs/signoff_$design.layout")" = 0 ]; then
+        run "$design" signoff-command
+        echo $? > "build/logs/signoff_$design.command"
+    else
+        echo "signoff: $design has no layout to sign off, see build/logs/signoff_$design.log"
+    fi
+    wait
+    ( [ -f "build/logs/signoff_$design.command" ] && run "$design" signoff-checks ) &
+done
+wait
+
+# Count the steps
+# Each design has six: the sign-off command and its five own checks. A step
+# that never ran counts as failed.
+failed=0
+total=0
+for design in $designs; do
+    count=1
+    [ "$(cat "build/logs/signoff_$design.command" 2>/dev/null)" = 0 ] && count=0
+    checks=$(sed -n "s/^signoff-checks: $design: \([0-9]*\) of 5 checks failed$/\1/p" "build/logs/signoff_$design.log")
+    count=$((count + ${checks:-5}))
+    echo "signoff: $design: $count of 6 steps failed"
+    failed=$((failed + count))
+    total=$((total + 6))
+done
+echo "signoff: $failed of $total steps failed"
+[ "$failed" -eq 0 ]

@@ -119,17 +119,31 @@ The test command is:
 
     make ci
 
-It runs the reference model check, the unit benches of the step datapath, the
-sign-off function checks (lock, design, bench, coverage, mutants), synthesis and
-placement through detailed placement, the equivalence of the placed netlist
-with the RTL, the sign-off early run on the placed design, and the floorplan and
-scan check. It prints a closing line `ci: N passed, N failed`.
+It runs the reference model check, the unit benches of the step datapath and
+the comparison of the design descriptions once. Then, for the released design
+and the derivative side by side, it runs the sign-off function checks (lock,
+design, bench, coverage, mutants), synthesis and placement through detailed
+placement, the equivalence of the placed netlist with the RTL, the sign-off
+early run on the placed design, and the floorplan and scan check. It prints a
+closing line `ci: N passed, N failed`.
+
+The targets work on the released design (`soapberry_tc`, 16 multipliers) unless
+you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
+
+| Design | Multipliers | Description | Sign-off configuration | Flow settings | Build folder |
+|---|---|---|---|---|---|
+| `soapberry_tc` | 16 | `design.json` | `signoff/soapberry_tc.toml` | `flow/config.mk` | `build/` |
+| `soapberry_tc_m32` | 32 | `design_m32.json` | `signoff/soapberry_tc_m32.toml` | `flow/m32/config.mk` | `build/m32/` |
 
 Other targets: `make synth`, `make place`, `make final` (the routed layout and
 its GDS), `make bench-sim` (the bench in the four-state simulator),
-`make check-scan`, `make check-reset-x`, `make check-clocks` and `make signoff`,
-which rebuilds everything from the RTL to the GDS and runs the sign-off command
-and the project's own checks.
+`make check-scan`, `make check-reset-x`, `make check-clocks`,
+`make signoff-design`, which rebuilds one design from the RTL to the GDS and
+runs the sign-off command and the project's own checks on it, and
+`make signoff`, which does this for both designs side by side and ends with
+`signoff: N of 12 steps failed`. The derivative's description repeats the
+files, bench and model of `design.json`, so edit both, and `make check-designs`
+compares them.
 
 The project needs the machine's sign-off command `signoff`, the team's
 synthesis, place-and-route, simulation and equivalence tools, OpenROAD and
