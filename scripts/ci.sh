@@ -4,29 +4,79 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
 
-# Run one make target and record its outcome
+# Steps
+# The model, the unit benches and the design descriptions are shared by both
+# designs and run once. The rest runs for each design.
+shared_steps=${CI_SHARED_STEPS:-check-model unit-tests check-designs}
+design_steps=${CI_STEPS:-signoff-function place equiv-placed signoff-early check-floorplan}
+designs=${CI_DESIGNS:-soapberry_tc soapberry_tc_m32}
+
+# Sign-off width of each design
+# The two designs run side by side. The derivative is larger and sets the
+# length of the run, so it gets 8 jobs and the released design 4, which with
+# the placement threads stays near the 15 cores of the machine. Unlike whole
+# sign-off runs, the function checks and the early run need a few GB each
+# (3.1 GB at most seen for the derivative), so two may overlap.
+declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8)
+
+# Run one make target for a design and record its outcome under a group
 step() {
-    local name="$1"
+    local group="$1" design="$2" name="$3" log="build/ci/$1/$3.log"
     local started=$SECONDS
-    echo "=== $name"
-    if make --no-print-directory "$name" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "    passed in $((SECONDS - started)) s"
+    mkdir -p "build/ci/$group"
+    echo "=== $group: $name"
+    if make --no-print-directory DESIGN="$design" SIGNOFF_CORES="${cores[$design]:-4}" "$name" > "$log" 2>&1; then
+        echo "passed $group:$name" >> "build/ci/$group/outcomes"
+        echo "    $group: $name passed in $((SECONDS - started)) s"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "    FAILED in $((SECONDS - started)) s; last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log" | sed 's/^/    | /'
+        echo "failed $group:$name" >> "build/ci/$group/outcomes"
+        echo "    $group: $name FAILED in $((SECONDS - started)) s; last lines of $log:"
+        tail -n 30 "$log" | sed "s/^/    $group | /"
     fi
 }
 
-for name in ${CI_STEPS:-check-model unit-tests signoff-function place equiv-placed signoff-early check-floorplan}; do
-    step "$name"
+groups="shared $designs"
+for group in $groups; do
+    rm -f "build/ci/$group/outcomes"
 done
+
+# Run the shared steps
+for name in $shared_steps; do
+    step shared soapberry_tc "$name"
+done
+
+# Run each design's steps, the designs side by side
+for design in $designs; do
+    (
+        for name in $design_steps; do
+            step "$design" "$design" "$name"
+        done
+    ) &
+done
+wait
+
+passed=0
+failed=0
+failures=""
+for group in $groups; do
+    [ -f "build/ci/$group/outcomes" ] || continue
+    while read -r outcome name; do
+        if [ "$outcome" = passed ]; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+        fi
+    done < "build/ci/$group/outcomes"
+done
+
+# Count a step that left no outcome, such as one whose stream was killed, as failed
+expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * $(wc -w <<< "$design_steps") ))
+if [ $((passed + failed)) -lt "$expected" ]; then
+    failures="$failures ($((expected - passed - failed)) without an outcome)"
+    failed=$((expected - passed))
+fi
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
