@@ -17,7 +17,7 @@ designs=${CI_DESIGNS:-soapberry_tc soapberry_tc_m32}
 # length of the run, so it gets 8 jobs and the released design 4, which with
 # the placement threads stays near the 15 cores of the machine. Unlike whole
 # sign-off runs, the function checks and the early run need a few GB each
-# (3.1 GB at most seen for the derivative), so two may overlap.
+# (3.3 GB at most seen, the derivative's early run), so two may overlap.
 declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8)
 
 # Run one make target for a design and record its outcome under a group

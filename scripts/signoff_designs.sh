@@ -28,12 +28,12 @@ wait
 
 # Sign off one design at a time, each beside the own checks of the one before
 # The sign-off command holds back its tools until their estimated memory fits
-# in 80% of the machine, and it counts only its own. Two at once could each
-# take that share: the released design alone (48,000 cells) peaked at 7.2 GB
-# in the command itself, with about 2.7 GB more for each OpenROAD run on the
-# database, and the derivative needs half as much again. So the commands run
-# one after the other at full width, and the own checks, which need a few GB,
-# run beside the next design's command.
+# in 80% of the machine, and it counts only its own, so two commands at once
+# could each take that share. At -j 8 the derivative's command peaked at
+# 20.5 GB with its tools (72,000 placed cells, sampled every 2 s) and the
+# released design's largest process alone held 7.2 GB (run signoff-5). So the
+# commands run one after the other at full width, and the own checks, which
+# need a few GB, run beside the next design's command.
 for design in $designs; do
     if [ "$(cat "build/logs/signoff_$design.layout")" = 0 ]; then
         run "$design" signoff-command

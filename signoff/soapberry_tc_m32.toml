@@ -2,9 +2,7 @@
 
 include = ["signoff/soapberry_tc_m32.limits.toml", "signoff/power_sources_m32.toml"]
 design = "design_m32.json"
-# The derivative has about one and a half times the cells of the released
-# design, so every tool gets a third more time before it is stopped.
-patience = 4
+patience = 3
 
 [files]
 synth = "build/m32/synth/soapberry_tc.v"
