@@ -8,6 +8,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 export DESIGN_NICKNAME = soapberry_tc_m32
 
 # Outline
-# 242.46 um is the first multiple of 0.54 um above the planned 242 um, so the
-# core is no smaller than planned.
-export DIE_SIDE = 242.46
+# The side gives 50% starting utilization over the L to the netlist frozen
+# with the derivative's RTL (run m32-outline-1).
+export DIE_SIDE = 243.54
