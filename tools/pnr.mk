@@ -123,7 +123,7 @@ endef
 
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 
-.PHONY: floorplan place cts route final pnr hold-stages layout-image layout-picture check-floorplan pnr-force \
+.PHONY: floorplan place cts route final pnr hold-stages layout-image congestion-image layout-picture check-floorplan pnr-force \
 	pnr-read-netlist pnr-write-placed pnr-route-summary pnr-check-fill pnr-write-final
 
 floorplan: $(PNR_DIR)/grid.hash
@@ -141,6 +141,13 @@ pnr: $(PNR_DIR)/export.hash $(PNR_DIR)/final.hash
 # Shrink the picture for the documents
 layout-image: $(PNR_DIR)/export.hash
 	magick $(PNR_DIR)/layout_placed_full.png -resize 50% -colors 64 $(PNR_ROOT)/doc/$(PNR_PICTURES)_placed.png
+
+# Draw the estimated congestion of the placed design for the documents
+congestion-image: $(PNR_DIR)/export.hash
+	cd $(PNR_DIR) && $(ORFS) PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen \
+	    --eval 'pnr-congestion: ; $(PNR_VIEWER) -no_init -no_splash -exit $(PNR_ROOT)/flow/congestion_image.tcl' pnr-congestion \
+	    > $(PNR_DIR)/congestion_image.log 2>&1
+	magick $(PNR_DIR)/congestion_placed_full.png -resize 700x700 -colors 64 $(PNR_ROOT)/doc/$(PNR_PICTURES)_congestion_placed.png
 
 # Shrink the routed picture for the documents
 layout-picture: $(PNR_DIR)/final.hash
