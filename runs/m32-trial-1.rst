@@ -49,7 +49,7 @@ cost is that the 448-bit slice products of each path cross from its arm
 into the corner, which the timing above and the routing of run
 m32-signoff-1 absorb.
 
-The estimated congestion of the placed design (``doc/m32_congestion_placed.png``)
+The estimated congestion of the placed design (``doc/layout_m32_congestion_placed.png``, drawn by ``make DESIGN=soapberry_tc_m32 congestion-image``)
 shows no hot spot outside the macros. Global routing of the same layout
 overflowed on 1 gcell edge by 1 track before its last iteration and ended
 with none (tightest area 101% of what detailed routing fills, at the
