@@ -89,8 +89,14 @@ signoff-layout:
 	    { echo "$(POWER_SOURCES) differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
 
 # Sign-off command on one design
+# Only SIGNOFF PASS passes the step. SIGNOFF OPEN, with every failure on a
+# pending list, exits 0 but is not signed off.
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
+	    | tee $(BUILD)/signoff/$(DESIGN).log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN).log || \
+	    { echo "signoff-command: $(DESIGN) is not signed off: $$(grep '^SIGNOFF' $(BUILD)/signoff/$(DESIGN).log)"; exit 1; }
 
 # The project's own checks and the hand-off views on one signed-off design
 # Every check runs even when an earlier one fails. The clock report reads the

@@ -2,7 +2,10 @@
 
 include = ["signoff/soapberry_tc_m32.limits.toml", "signoff/power_sources_m32.toml"]
 design = "design_m32.json"
-patience = 3
+# The RTL comparison's second proof pass needs about 9 minutes of one core
+# on the doubled multiplier array, over its 6-minute limit at patience 3, so
+# the derivative's tools get ten times their default time.
+patience = 10
 
 [files]
 synth = "build/m32/synth/soapberry_tc.v"
