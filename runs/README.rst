@@ -27,17 +27,31 @@ signoff-5    sign-off, stopped  \-      \-      \-     0        0     \-      04
 signoff-5    sign-off, all but  +55.7   0       +11.4  0        0     6,641   3182e90
              crossings (record)
 signoff-5    sign-off, release  +55.7   0       +11.4  0        0     6,641   655ff84
+m32-synth-1  synthesis          \-     \-      \-     \-       \-    7,054   2e657a9
+m32-trial-1  detailed placement -20.8   -24.7   \-     \-       \-    \-      2e657a9
+m32-signoff  sign-off, all but  +69.2   0       +10.0  0        0     9,489   2e657a9
+-1           gatesim, record
+m32-signoff  sign-off, open     +69.2   0       +10.0  0        0     9,489   4dae7fb
+-1           on gatesim
+             (record)
 ============ ================== ======= ======= ====== ======== ===== ======= =========
+
+Rows named m32 are of the derivative ``soapberry_tc_m32``. Its synthesis
+met the period by 9 ps at the synthesizer's layout estimate, and its area
+there excludes the macros' Liberty area.
 
 The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Six records have no row: checks-1 shows each of the project's own checks
+Eight records have no row: m16-recheck-1 shows the released tile's netlist
+and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
+the derivative's outline at its RTL freeze, checks-1 shows each of the project's own checks
 failing once on a bad input, mutants-1 gives the mutant survivors with the
 tests that answered them, bench-1 shows the testbench deriving its step
 timing from the capability register, mults-1 shows elaboration stopping at a
 multiplier count other than 16, scan-en-1 times the scan enable in the
 shift mode on the layout of run signoff-4, and rtl-reach-1 shows the RTL
 comparison's reach moving with the machine's load. The figures that later whole sign-off runs are held
-to stand in ``signoff.csv``, written by the record run of signoff-5.
+to stand in ``signoff.csv``, written by the record runs of signoff-5 and,
+for the derivative, of m32-signoff-1.

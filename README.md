@@ -2,61 +2,86 @@
 
 Soapberry-TC is an FP64 tensor core tile for an HPC GPU. It computes
 D = A x B + C on 32 x 32 matrices of binary64 numbers in four-term steps, each
-step rounded once to nearest even and exact to the bit, with sixteen 14 x 14
-slice multipliers and a limb-aligned exact accumulator. It is one flat block in
-the ASAP7 kit at 800 MHz, with about 35,000 standard cells after synthesis and
-24 SRAM macros, on an L-shaped outline of side 229.5 um whose northeast quarter
-is left to the SM's dispatch.
+step rounded once to nearest even and exact to the bit, with 14 x 14 slice
+multipliers and a limb-aligned exact accumulator. It is one flat block in the
+ASAP7 kit at 800 MHz with 24 SRAM macros, on an L-shaped outline whose
+northeast quarter is left to the SM's dispatch.
 
-![Routed layout](doc/layout.png)
+Two designs come from the same RTL and top, `soapberry_tc`:
 
-The picture shows the routed design of run signoff-5: A banks in the west arm,
-B banks in the south arm, accumulator banks at the corner's south edge, and the
-arithmetic in the corner.
+| Design | Multipliers | Step interval | Pass | Cells after synthesis | Side |
+|---|---|---|---|---|---|
+| `soapberry_tc` (release 1.0) | 16 | 4 cycles | 32,768 cycles + fill | 34,700 | 229.5 um |
+| `soapberry_tc_m32` (derivative) | 32, on two product paths | 2 cycles | 16,384 cycles + fill | 51,842 | 243.54 um |
+
+![Routed layout of soapberry_tc](doc/layout.png)
+
+![Routed layout of soapberry_tc_m32](doc/layout_m32.png)
+
+The pictures show the routed designs of runs signoff-5 and m32-signoff-1: A
+banks in the west arm, B banks in the south arm, accumulator banks at the
+corner's south edge. In the released tile the arithmetic fills the corner. In
+the derivative, global placement puts product path X beside the A operand
+registers and path Y beside the B operand registers, and the slot file and
+resolve stay in the corner.
 
 ## Targets and results
 
-The design is signed off for release 1.0: the whole sign-off command gave
-SIGNOFF PASS under its release bars in both modes, and the project's own
-checks and the hand-off views passed, in run signoff-5. That run built commit
-655ff84 from a clean checkout with `make signoff SIGNOFF_FLAGS=--release`, and
-every figure below is from it.
+Every figure names the run that gave it. The released tile is signed off in
+release 1.0 (run signoff-5, commit 655ff84). The derivative's figures are
+from run m32-signoff-1 on its frozen RTL, whose sign-off ends SIGNOFF OPEN
+with one item listed against the locked testbench (below), so it is not yet
+signed off.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +189.7 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | +16.1 ps at SS, +11.4 ps at FF, both modes |
-| Core skew over flops and macro clock pins | <= 80 ps | 54.2 ps (macro internal latency 0 in the kit's views) |
-| Core insertion delay | <= 350 ps | 327.3 ps |
-| Hold buffers | <= 10% of standard-cell area | 3.06% |
-| SLVT cells | <= 28% | 11.87% |
-| Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% (estimate, conservative: see below) |
-| Step latency, first operand read to write | <= 16 cycles | 15 cycles in every bench run |
-| Pass overhead beyond 32,768 cycles | <= 320 cycles | 273 (33,041 cycles a pass) |
-| Standard cells | about 50,000 | 34,700 after synthesis, 48,395 after routing with repair and hold buffers |
-| Starting utilization over the L | 50% | 49.96% at the floorplan stage (52.8% after routing) |
-| Outline | 52,669 to 52,671 um2, fixed at RTL freeze | side 229.5 um, bounding box 52,670 um2 |
+| Target | Limit | `soapberry_tc` (signoff-5) | `soapberry_tc_m32` (m32-signoff-1) |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +189.7 ps (shift) | +69.2 ps (func), +204.5 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | +16.1 ps SS, +11.4 ps FF | +18.5 ps SS, +10.0 ps FF |
+| Core skew over flops and macro clock pins | <= 80 ps | 54.2 ps | 62.5 ps |
+| Core insertion delay | <= 350 ps | 327.3 ps | 345.8 ps |
+| Hold buffers | <= 10% of standard-cell area | 3.06% | 3.48% |
+| SLVT cells | <= 28% | 11.87% | 6.86% |
+| Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% | 2.77% (VSS) |
+| Step latency, first operand read to write | <= 16 cycles | 15 cycles | 13 cycles |
+| Pass overhead beyond 524,288 / multipliers cycles | <= 320 cycles | 273 (33,041 a pass) | 273 (16,657 a pass) |
+| Multipliers read from the capability register | 16; 32 for the derivative | 16 | 32 |
+| Standard cells | about 50,000; derivative at most 96,000 | 34,700 synthesized, 48,395 placed | 51,842 synthesized, 72,389 placed |
+| Starting utilization over the L | 50% at RTL freeze | 49.96% | 49.81% |
+| Outline | fixed at RTL freeze | 52,670 um2, a locked goal | 59,311.73 um2, not yet a locked goal |
+| Power at the workload | (estimate) | 150.1 mW, 136.0 in the macros | 161.4 mW, 136.1 in the macros |
 
-In the shift mode the worst setup end is now the scan enable into the ring
-domain, held to the 1,250 ps bound of core-to-ring paths.
+The macros' internal clock latency is zero in the kit's views, so skew and
+insertion count none. The macro power holds both the macros' own Liberty
+power at the workload's activity and the specification's estimate (3 mW for
+each 256x64 macro, 2 mW for each 128x64 macro), which the sign-off command
+adds on top. The memories are therefore counted twice, and the drop figures,
+which rest on this power, are conservative. The macros have typical timing
+views only, so paths that touch them, the power and the drop are estimates.
 
-Power at the workload is 150.1 mW, of which 136.0 mW is in the macros. That
-figure counts the memories twice: 72.0 mW is the macros' own Liberty power at
-the workload's activity, and 64.0 mW is the specification's estimate (3 mW for
-each of the 16 256x64 macros and 2 mW for each of the 8 128x64 macros), which
-the sign-off command adds on top. The drop figures rest on this power, so they
-are conservative. The macros have typical timing views only, so paths that
-touch them, the power and the drop are estimates.
+### What the RTL comparison proves
+
+The sign-off command's RTL comparison proves every output, clock, reset and
+macro input, and rests the rest on a proof where its solver finishes in time.
+Its second proof pass has a time limit, so how much it proves depends on how
+busy the machine is (run rtl-reach-1):
+
+- Released tile: 21,449 to 21,713 of 22,056 compare points proved. The other
+  343 to 607, in the multiplier array and, on a loaded machine, also in the
+  product tree and the slot map, rest on 64 random runs of 20,000 cycles.
+  Run signoff-5 proved all but 343.
+- Derivative: the doubled arrays and trees need about nine minutes in that
+  pass, so its configuration gives the tools ten times their default time.
+  Run m32-signoff-1 proved all but 645 of 26,805 points: 636 in the
+  multiplier arrays, 7 in the slot adds and 2 in path X's product tree rest
+  on random cycles. At the default time limit 1,975 were left.
 
 ## Release 1.0
 
 Release 1.0 is commit 655ff84, signed off in run signoff-5 from a clean
-checkout with an empty build folder. The commits after it change only the
-documents and the run records, which no build step reads. It contains:
+checkout with an empty build folder. It contains:
 
 - the RTL, frozen at commit 8e26c08 except for one later check that stops
-  elaboration at a multiplier count other than 16 (the netlist at 16 is byte
-  for byte the same),
+  elaboration at an unimplemented multiplier count,
 - the reference model, the testbench of 12 runs, which takes the multiplier
   count from the capability register, and the unit benches,
 - the constraints of the functional, shift and flow modes, with the scan
@@ -70,48 +95,81 @@ documents and the run records, which no build step reads. It contains:
   including the outline goal, and the figures of the run in
   `runs/signoff.csv`.
 
-What stays open:
+The RTL has since gained the derivative. At 16 multipliers every change folds
+away at elaboration, and the synthesized netlist is still byte for byte
+release 1.0's (run m16-recheck-1), so the released layout and its sign-off
+stand. Its function checks and equivalence were run again and pass.
+
+## The derivative soapberry_tc_m32
+
+The derivative is the same tile at 32 multipliers, selected by the define
+`SOAPBERRY_TC_MULTS = 32` in `design_m32.json`. Two product paths of 16
+multipliers each, X for products 0 and 2 and Y for products 1 and 3, with
+their own product trees and limb shifters, feed three-input slot adds, and a
+step starts every two cycles. A step context pipeline carries each step's
+context past the next step (design review case 22). The plan and the
+interface specification describe it, and its records are:
+
+| Run | What it settled |
+|---|---|
+| m32-synth-1 | first synthesis: 51,842 cells, 8% over the planned 48,000 |
+| m32-trial-1 | placed trial: three-input slot add kept (+25.8 ps placed), corner at 39% of its rows |
+| m32-outline-1 | RTL freeze and outline: side 243.54 um, die 59,311.73 um2 |
+| m32-signoff-1 | first whole sign-off and the project's own five steps |
+
+What stays open on the derivative:
+
+- Gate-level simulation in the sign-off command fails from one of its three
+  random starts, because the locked testbench takes a result beat at the
+  first core edge, before the reset can have acted. The item is listed in
+  `tb/pending`, so the command ends SIGNOFF OPEN and the derivative is not
+  signed off. Every run passes from the other random starts and from all
+  ones, and on the RTL.
+- Its outline, 59,311.73 um2, is not yet a goal of its locked limits.
+- The insertion delay is 4.2 ps under its limit.
+- The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
+  the nearest VSS bump of the assumed 40 um lattice.
+- Four new mutants survive (pass end by one edge, the clock enable of the
+  lowest slot, and the test and force pins of two clock gates), with 90%
+  caught over all modules and 75% in control.
+
+## Open on both designs
 
 - The timing models of the hand-off views keep their clock-to-output arcs 0.8
-  to 2.9 ps optimistic against flat timing, from the output buffers, whose
-  delay cannot carry the derate into the model. The hand-off check holds every
-  port arc to flat timing within 5 ps, and the hand-off guide states the
-  residual.
-- Power (150.1 mW) and the drop (2.05% at most) count the macros twice, as
-  above, and rest on typical-only macro views.
-- The sign-off RTL comparison proves 6,130 of 6,473 registers and rests the
-  other 343, all in the multiplier array, on 64 random runs of 20,000 cycles,
-  not a proof.
-- DRC runs on 106 of the die's 529 windows. ASAP7 has no antenna rules and no
-  LVS deck, so the GDS's metal and vias are traced to the cells' pins and the
-  macros are black boxes.
-- In the shift mode the reset pins reach 751 flip-flops past their
+  to 2.9 ps optimistic against flat timing (released tile), from the output
+  buffers, whose delay cannot carry the derate into the model. The hand-off
+  check holds every port arc to flat timing within 5 ps.
+- Power and the drop count the macros twice, as above, and rest on
+  typical-only macro views.
+- The RTL comparison rests some compare points on random cycles, as above.
+- DRC runs on a sample of the die's windows. ASAP7 has no antenna rules and
+  no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
+  the macros are black boxes.
+- In the shift mode the reset pins reach the flip-flops past their
   synchronizers through the test-mode bypass. The crossing is listed with its
   reason and is not verified by the sign-off command.
-- Seven mutants survive (90% caught over all modules, 80% in control), with
-  reasons in the mutants record. Two are clock-gate enables with no functional
-  effect.
-- The ring scan chain has 46 flip-flops against 401 in each core chain,
-  since the ring domain has no more.
-- The macros' internal clock latency is zero in the kit's views, so the skew
-  and insertion figures count none until the memories are characterized.
+- Seven mutants survive on the released tile's original draw (run
+  mutants-1), six on its current one.
+- The ring scan chain has 46 flip-flops against 401 (released tile) or 500
+  (derivative) in each core chain, since the ring domain has no more.
 
 ## Status
 
 Closed:
 
-- The whole RTL, the reference model and the self-checking testbench of 12
-  runs. Coverage is 99.1% of lines and 98.8% of branches, mutants are caught
-  at 90% over all modules and 80% in control, and the gate-level runs pass on
-  both netlists from random and all-ones starts.
-- Synthesis, floorplan, 17 scan chains, clock tree, routing with no overflow
-  and no violation, the routed hold repair, fill and GDS, signed off in the
-  functional and shift modes.
-- The project's own scan shift, reset, clock and floorplan checks.
-- The hand-off views, built and checked in run signoff-5.
-- RTL freeze and the outline, now a goal of the limits.
+- The RTL of both designs, the reference model, the self-checking testbench
+  of 12 runs and the unit benches, which run the step datapath at 16 and 32
+  multipliers.
+- For the released tile: synthesis, floorplan, 17 scan chains, clock tree,
+  routing, the routed hold repair, fill and GDS, the hand-off views and the
+  project's own checks, signed off in release 1.0.
+- For the derivative: synthesis, placed trial, RTL freeze and outline,
+  floorplan, 17 scan chains, clock tree, routing with no overflow and no
+  violation, fill, GDS, the hand-off views and the project's own five checks,
+  all passing in run m32-signoff-1. Every sign-off check but the gate-level
+  simulation passes.
 
-Open: the items listed under release 1.0.
+Open: the items listed above.
 
 ## Building and testing
 
