@@ -2,8 +2,10 @@
 # Test case generator
 
 import argparse
+import math
 import os
 import random
+import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -231,8 +233,74 @@ def numeric_case():
     return files
 
 
+# Terms in the lowest slot
+# Every step but the cancelling one touches 14 distinct limbs, so the lowest
+# term takes the last slot of the slot file. A zero product still marks its
+# limbs, at P = E - 1 for a zero times a power of two of biased exponent E, and
+# zero products fill the slots above the terms that matter.
+THREE = 0x4008000000000000
+ONE = 0x3FF0000000000000
+
+
+def double_bits(value):
+    return struct.unpack('<Q', struct.pack('<d', value))[0]
+
+
+def low_slot_case():
+    generator = random.Random(5000)
+    row_factor = [generator.randrange(1, 1 << 10) for _ in range(SIZE)]
+    column_factor = [generator.randrange(1, 1 << 10) for _ in range(SIZE)]
+    row_sign = [[generator.getrandbits(1) for _ in range(SIZE)] for _ in range(STEPS)]
+    column_sign = [[generator.getrandbits(1) for _ in range(SIZE)] for _ in range(STEPS)]
+    A = [[None] * (WIDTH * STEPS) for _ in range(SIZE)]
+    B = [[None] * SIZE for _ in range(WIDTH * STEPS)]
+
+    def tiny(negative):
+        return (negative << 63) | generator.randrange(1, 1 << 20)
+
+    def zero_products(s, products, limbs):
+        for k, limb in zip(products, limbs):
+            for i in range(SIZE):
+                A[i][WIDTH * s + k] = generator.getrandbits(1) << 63
+            for j in range(SIZE):
+                exponent = 64 * limb + generator.randrange(64) + 1
+                B[WIDTH * s + k][j] = (generator.getrandbits(1) << 63) | (exponent << 52)
+
+    # Step 0: c alone in the lowest slots, below four zero products
+    C = [[((row_sign[0][i] ^ column_sign[0][j]) << 63) | (row_factor[i] * column_factor[j])
+          for j in range(SIZE)] for i in range(SIZE)]
+    zero_products(0, [0, 1, 2, 3], [18, 21, 24, 27])
+
+    # Step 1: cancel c exactly, which leaves +0
+    for i in range(SIZE):
+        A[i][4] = double_bits(math.ldexp(row_factor[i], -537)) | ((1 ^ row_sign[0][i]) << 63)
+    for j in range(SIZE):
+        B[4][j] = double_bits(math.ldexp(column_factor[j], -537)) | (column_sign[0][j] << 63)
+    zero_products(1, [1, 2, 3], [20, 24, 28])
+
+    # Steps 2 to 6: a tiny product in the lowest slots rounds to a zero of its sign
+    for s in range(2, 7):
+        k = (s - 1) % WIDTH
+        for i in range(SIZE):
+            A[i][WIDTH * s + k] = tiny(row_sign[s][i])
+        for j in range(SIZE):
+            B[WIDTH * s + k][j] = tiny(column_sign[s][j])
+        zero_products(s, [n for n in range(WIDTH) if n != k], [20, 24, 28])
+
+    # Step 7: a tie in the top product, decided by the sign of a tiny one
+    for i in range(SIZE):
+        A[i][30] = THREE | (row_sign[7][i] << 63)
+        A[i][29] = tiny(generator.getrandbits(1))
+    for j in range(SIZE):
+        B[30][j] = ONE | generator.choice([1, 3])
+        B[29][j] = tiny(column_sign[7][j])
+    zero_products(7, [0, 3], [20, 24])
+
+    return pass_files(0, A, B, C, run_pass(A, B, C))
+
 GENERATORS = [('workload', workload), ('numeric', numeric_case),
-              ('random', random_case), ('chain', chain_case)]
+              ('random', random_case), ('chain', chain_case),
+              ('low_slot', low_slot_case)]
 
 
 def build(report=print):
