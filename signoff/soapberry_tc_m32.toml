@@ -95,3 +95,11 @@ reason = "the scan chains are stitched by location after the first global placem
 
 [power]
 workload = "test=workload"
+
+# Directed runs: the last accumulator slot, and exact pass timing
+[[extra_bench]]
+top = "soapberry_tc_directed_tb"
+files = ["tb/tc_bench_pkg.sv", "tb/fakeram_256x64.v", "tb/fakeregfile_128x64.v", "tb/soapberry_tc_directed_tb.sv"]
+plusargs = ["+test=low_slot", "+test=timing"]
+defines = { SOAPBERRY_TC_MULTS = 32 }
+timescale = "1ns/1ps"
