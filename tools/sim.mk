@@ -9,8 +9,10 @@ SIM_STEP_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_unpack.v tc_slot_map.v tc_
 SIM_RESOLVE_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_resolve.v tc_round_pack.v)
 BENCH_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv
 BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring run_change test_mode
+DIRECTED_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_directed_tb.sv
+DIRECTED_TESTS := low_slot timing
 
-.PHONY: check-model unit-tests unit-step-pipe unit-step-pipe-m32 unit-resolve bench-sim
+.PHONY: check-model unit-tests unit-step-pipe unit-step-pipe-m32 unit-resolve bench-sim bench-directed-sim
 
 # Reference model against exact rationals
 check-model:
@@ -50,5 +52,19 @@ bench-sim:
 	        echo "  passed"; \
 	    else \
 	        echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|Error|error' $(SIM_DIR)/bench_$$test.log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; [ $$failed -eq 0 ]
+
+# Directed bench, every run, four-state
+bench-directed-sim:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for test in $(DIRECTED_TESTS); do \
+	    echo "directed bench: $$test"; \
+	    if $(SIM) -v $(SIM_CELL_MODELS) $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(DIRECTED_FILES) \
+	        --top soapberry_tc_directed_tb --seed $(SIM_SEED) +test=$$test +period_ns=1.25 > $(SIM_DIR)/directed_$$test.log 2>&1 \
+	        && [ "$$(tail -n 1 $(SIM_DIR)/directed_$$test.log)" = "BENCH PASS" ]; then \
+	        echo "  passed"; \
+	    else \
+	        echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|Error|error' $(SIM_DIR)/directed_$$test.log)"; failed=$$((failed + 1)); \
 	    fi; \
 	done; [ $$failed -eq 0 ]
