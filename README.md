@@ -137,6 +137,8 @@ you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
 
 Other targets: `make synth`, `make place`, `make final` (the routed layout and
 its GDS), `make bench-sim` (the bench in the four-state simulator),
+`make bench-directed-sim` (the directed bench of the last accumulator slot and
+the pass timing, in the same simulator),
 `make check-scan`, `make check-reset-x`, `make check-clocks`,
 `make signoff-design`, which rebuilds one design from the RTL to the GDS and
 runs the sign-off command and the project's own checks on it, and
