@@ -27,7 +27,7 @@ signoff-5    sign-off, stopped  \-      \-      \-     0        0     \-      04
 signoff-5    sign-off, all but  +55.7   0       +11.4  0        0     6,641   3182e90
              crossings (record)
 signoff-5    sign-off, release  +55.7   0       +11.4  0        0     6,641   655ff84
-m32-synth-1  synthesis          \-     \-      \-     \-       \-    7,054   2e657a9
+m32-synth-1  synthesis          \-     \-      \-     \-       \-    7,328   2e657a9
 m32-trial-1  detailed placement -20.8   -24.7   \-     \-       \-    \-      2e657a9
 m32-signoff  sign-off, all but  +69.2   0       +10.0  0        0     9,489   2e657a9
 -1           gatesim, record

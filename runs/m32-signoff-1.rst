@@ -89,7 +89,13 @@ Four new mutants survive. Survivor 25 moves the pass end by one edge
 survivor 96 inverts the clock enable of slot 13, the lowest slot, which
 only a step with 14 distinct limbs reaches. Survivors 17 and 102 are the
 test and force pins of clock gates, and 0, 92, 95 and 98 are those of the
-released tile (run mutants-1).
+released tile (run mutants-1). A directed top-level bench now answers 25
+and 96: its ``low_slot`` run puts the deciding term of a rounding tie into
+slot 13, and its ``timing`` run holds the pass end, the chained pass's first
+read and the first result beat to exact cycles. Both mutants, applied by
+hand, fail it, and the derivative's configuration lists it as an extra
+bench, which the mutants check counts outside release runs (28 of 30 and 16
+of 20 caught with it).
 
-Not checked: the drop of the placed design before routing was checked
-afterwards, on the same placement (run m32-drop-1).
+The drop of the placed design before routing is checked on the same
+placement in run m32-drop-1.

@@ -129,9 +129,12 @@ What stays open on the derivative:
 - The insertion delay is 4.2 ps under its limit.
 - The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
   the nearest VSS bump of the assumed 40 um lattice.
-- Four new mutants survive (pass end by one edge, the clock enable of the
-  lowest slot, and the test and force pins of two clock gates), with 90%
-  caught over all modules and 75% in control.
+- Four new mutants survived the locked testbench (pass end by one edge, the
+  clock enable of the lowest slot, and the test and force pins of two clock
+  gates): 90% caught over all modules and 75% in control. A directed bench
+  (`tb/soapberry_tc_directed_tb.sv`), listed as the derivative's extra
+  bench, catches the first two, which gives 93.3% and 80%, but the sign-off
+  command does not count an extra bench in a release run.
 
 ## Open on both designs
 
