@@ -246,6 +246,14 @@ def double_bits(value):
     return struct.unpack('<Q', struct.pack('<d', value))[0]
 
 
+# Steps whose lowest term takes the last slot of the exact accumulator
+# Zero products fill the slots above the terms that matter, because a zero
+# product still marks the limbs of its position. Step 0 carries a subnormal c
+# below four zero products, and step 1 cancels it exactly. Steps 2 to 6 add a
+# product of two subnormals below every other term, on products 1, 2, 3, 0
+# and 1 in turn. Step 7 adds an exact tie, +-3 x (1 + m 2^-52) with m of 1 or
+# 3, and a product of two subnormals whose sign decides it, so a lost or stale
+# last slot changes about half the elements.
 def low_slot_case():
     generator = random.Random(5000)
     row_factor = [generator.randrange(1, 1 << 10) for _ in range(SIZE)]
