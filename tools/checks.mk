@@ -72,3 +72,29 @@ check-clocks:
 	scripts/clock_report.tcl --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
 	    --json $(CHECKS_DIR)/clock_report.json --macros $(MACROS) \
 	    $(CHECK_CLOCK_ARGS) 2>&1 | tee $(CHECKS_DIR)/clock_report.log | grep -v '^\[INFO'
+
+# Workload activity of the placed netlist
+# The released bench's workload runs on the placed netlist and dumps the
+# toggles of the whole run as SAIF, which the placed drop check reads.
+ACTIVITY_NETLIST ?= $(BUILD)/pnr/placed.v
+ACTIVITY_DIR ?= $(BUILD)/checks/placed/activity
+ACTIVITY_FILES = $(addprefix -v ,$(CHECK_CELL_MODELS) $(ACTIVITY_DIR)/cell_flavors.v) $(CHECK_MACRO_MODELS) \
+    $(ACTIVITY_NETLIST) tb/soapberry_tc_tb.sv tests/power/workload_saif_tb.sv
+
+.PHONY: placed-activity
+
+placed-activity:
+	@test -f $(ACTIVITY_NETLIST) || { echo "placed-activity: $(ACTIVITY_NETLIST) is missing (make place)"; exit 1; }
+	@test -n "$(CHECK_CELL_MODELS)" || { echo "$@: no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@mkdir -p $(ACTIVITY_DIR)
+	python3 scripts/cell_flavors.py --out $(ACTIVITY_DIR)/cell_flavors.v $(CHECK_CELL_MODELS)
+	poppy verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    $(addprefix -D,$(RTL_DEFINES)) -Itb --top-module workload_saif_tb --Mdir $(ACTIVITY_DIR)/obj -o workload -j 4 \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/build.log 2>&1 \
+	    || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
+	rm -f $(ACTIVITY_DIR)/workload.saif.part
+	stdbuf -oL $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=workload +period_ns=1.25 \
+	    +saif=$(ACTIVITY_DIR)/workload.saif.part 2>&1 | tee $(ACTIVITY_DIR)/run.log | grep -E "workload:|BENCH"
+	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/run.log || { echo "placed-activity: the workload failed"; exit 1; }
+	mv $(ACTIVITY_DIR)/workload.saif.part $(ACTIVITY_DIR)/workload.saif
