@@ -75,27 +75,18 @@ if {$activity eq ""} {
 }
 report_activity_annotation
 
-# Add the macros' specified power
-# An instance power set for the solver replaces the one that the library
-# gives, so each macro is set to the sum of the two.
-set macro_count 0
-set macro_total 0.0
+# Find the macros
+set macros {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[dict exists $macro_watts $cell]} {
         set library_watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$library_watts + [dict get $macro_watts $cell]}]
-        incr macro_count
-        set macro_total [expr {$macro_total + [dict get $macro_watts $cell]}]
+        lappend macros [$inst getName] $library_watts [dict get $macro_watts $cell]
     }
 }
-if {[dict size $macro_watts] > 0 && $macro_count == 0} {
+if {[dict size $macro_watts] > 0 && [llength $macros] == 0} {
     fail "no macro of [dict keys $macro_watts] in the design"
 }
-set library_power [lindex [sta::design_power [sta::cmd_scene]] 3]
-note [format "power: %.1f mW from the libraries and %.1f mW specified for %d macros, %.1f mW in all" \
-    [expr {$library_power * 1e3}] [expr {$macro_total * 1e3}] $macro_count \
-    [expr {($library_power + $macro_total) * 1e3}]]
 
 # Set the rail voltages
 set supply_volts 0.7
@@ -113,6 +104,75 @@ set middle_y [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2}]
 note [format "core box (%.2f, %.2f) to (%.2f, %.2f), corner quarter below x %.2f and y %.2f" \
     {*}$core_box $middle_x $middle_y]
 
+proc worst_drops {voltage_file rail_volts} {
+    set file [open $voltage_file]
+    gets $file
+    set worst [dict create core {-1 0 0 {} 0} corner {-1 0 0 {} 0} sum 0.0]
+    while {[gets $file line] >= 0} {
+        lassign [split $line ,] inst terminal layer x y volts
+        set drop [expr {abs($volts - $rail_volts)}]
+        dict set worst sum [expr {[dict get $worst sum] + $drop}]
+        set regions core
+        if {$x < $::middle_x && $y < $::middle_y} {
+            lappend regions corner
+        }
+        foreach region $regions {
+            lassign [dict get $worst $region] worst_drop worst_x worst_y worst_inst count
+            if {$drop > $worst_drop} {
+                lassign [list $drop $x $y $inst] worst_drop worst_x worst_y worst_inst
+            }
+            dict set worst $region [list $worst_drop $worst_x $worst_y $worst_inst [incr count]]
+        }
+    }
+    close $file
+    return $worst
+}
+
+# Find how the solver takes a macro's power
+# Some builds of the solver replace the library's power of an instance with
+# the power set for it, and others add the two. VDD is solved on its own pins
+# with and without the macros set to zero: adding zero leaves every drop as it
+# was, and replacing lowers their sum.
+set macro_total 0.0
+set library_total 0.0
+foreach {name library_watts watts} $macros {
+    set macro_total [expr {$macro_total + $watts}]
+    set library_total [expr {$library_total + $library_watts}]
+}
+set replaces 1
+if {[llength $macros] > 0} {
+    set drops {}
+    foreach trial {library zero} {
+        if {$trial eq "zero"} {
+            foreach {name library_watts watts} $macros {
+                set_pdnsim_inst_power -inst $name -power 0
+            }
+        }
+        set trial_file $output/VDD.$trial.csv
+        if {[catch {analyze_power_grid -net VDD -voltage_file $trial_file} message]} {
+            fail "VDD: the trial without feed points stopped: $message"
+            break
+        }
+        lappend drops [dict get [worst_drops $trial_file $supply_volts] sum]
+    }
+    if {[llength $drops] == 2} {
+        set ratio [expr {[lindex $drops 1] / max([lindex $drops 0], 1e-12)}]
+        set replaces [expr {$ratio < 0.999}]
+        note [format "solver %s the library's power of an instance: VDD summed drop %.3f of that with the macros' library power once they are set to zero" \
+            [expr {$replaces ? "replaces" : "adds to"}] $ratio]
+    }
+}
+
+# Add the macros' specified power
+foreach {name library_watts watts} $macros {
+    set_pdnsim_inst_power -inst $name -power [expr {$replaces ? $library_watts + $watts : $watts}]
+}
+set library_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+note [format "power: %.1f mW from the libraries (%.1f mW in the macros) and %.1f mW specified for %d macros, %.1f mW in all" \
+    [expr {$library_power * 1e3}] [expr {$library_total * 1e3}] [expr {$macro_total * 1e3}] [expr {[llength $macros] / 3}] \
+    [expr {($library_power + $macro_total) * 1e3}]]
+
+# Solve each rail on its feed points
 set sources_text [read_text $::env(DROP_SOURCES)]
 set results {}
 
@@ -184,32 +244,14 @@ foreach net {VDD VSS} {
     }
 
     # Find the worst drop over the core and over the corner quarter
-    set file [open $voltage_file]
-    gets $file
-    set worst [dict create core {-1 {} {} {}} corner {-1 {} {} {}}]
-    set terminals [dict create core 0 corner 0]
-    while {[gets $file line] >= 0} {
-        lassign [split $line ,] inst terminal layer x y volts
-        set drop [expr {abs($volts - $rail_volts)}]
-        set regions core
-        if {$x < $middle_x && $y < $middle_y} {
-            lappend regions corner
-        }
-        foreach region $regions {
-            dict incr terminals $region
-            if {$drop > [lindex [dict get $worst $region] 0]} {
-                dict set worst $region [list $drop $x $y $inst]
-            }
-        }
-    }
-    close $file
+    set worst [worst_drops $voltage_file $rail_volts]
 
     foreach region {core corner} {
-        if {[dict get $terminals $region] == 0} {
+        lassign [dict get $worst $region] drop x y inst count
+        if {$count == 0} {
             fail "$net $region: no terminals analysed"
             continue
         }
-        lassign [dict get $worst $region] drop x y inst
         set percent [expr {100.0 * $drop / $supply_volts}]
         set verdict [expr {$percent <= $limit_percent ? "PASS" : "FAIL"}]
         if {$verdict eq "FAIL"} {
