@@ -75,7 +75,11 @@ check-clocks:
 
 # Workload activity of the placed netlist
 # The released bench's workload runs on the placed netlist and dumps the
-# toggles of the whole run as SAIF, which the placed drop check reads.
+# toggles of the whole run as SAIF, which the placed drop check reads. The
+# whole run takes about 40 minutes at 32 multipliers, and ACTIVITY_ARGS=
+# +stop_ns=N cuts it short after N ns from the start. OpenROAD's SAIF reader
+# takes a single top instance, so the block that poppy writes for the bench's
+# package is left out.
 ACTIVITY_NETLIST ?= $(BUILD)/pnr/placed.v
 ACTIVITY_DIR ?= $(BUILD)/checks/placed/activity
 ACTIVITY_FILES = $(addprefix -v ,$(CHECK_CELL_MODELS) $(ACTIVITY_DIR)/cell_flavors.v) $(CHECK_MACRO_MODELS) \
@@ -95,6 +99,9 @@ placed-activity:
 	    || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
 	rm -f $(ACTIVITY_DIR)/workload.saif.part
 	stdbuf -oL $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=workload +period_ns=1.25 \
-	    +saif=$(ACTIVITY_DIR)/workload.saif.part 2>&1 | tee $(ACTIVITY_DIR)/run.log | grep -E "workload:|BENCH"
-	@grep -q "^BENCH PASS" $(ACTIVITY_DIR)/run.log || { echo "placed-activity: the workload failed"; exit 1; }
-	mv $(ACTIVITY_DIR)/workload.saif.part $(ACTIVITY_DIR)/workload.saif
+	    +saif=$(ACTIVITY_DIR)/workload.saif.part $(ACTIVITY_ARGS) 2>&1 | tee $(ACTIVITY_DIR)/run.log | grep -E "workload:|BENCH"
+	@grep -q "^BENCH PASS\|^workload_saif_tb: stopped at" $(ACTIVITY_DIR)/run.log || { echo "placed-activity: the workload failed"; exit 1; }
+	@! grep -q "BENCH FAIL" $(ACTIVITY_DIR)/run.log || { echo "placed-activity: the workload failed"; exit 1; }
+	awk 'BEGIN { keep = 1 } /^ \(INSTANCE / { keep = ($$2 == "workload_saif_tb") } /^\)/ { keep = 1 } keep' \
+	    $(ACTIVITY_DIR)/workload.saif.part > $(ACTIVITY_DIR)/workload.saif
+	rm $(ACTIVITY_DIR)/workload.saif.part

@@ -252,11 +252,14 @@ pnr-write-final:
 	ls -l $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
 
 # Static drop of the placed design
-# The placed database, its constraints, the feed points and the limits are
-# those of the chosen design. The workload's activity is made again when the
-# placed netlist is newer, and DROP_ACTIVITY= takes a default activity instead.
+# The placed layout, its constraints, the feed points and the limits are those
+# of the chosen design. OpenROAD solves it from the placed DEF, as the sign-off
+# command's solver does, and DROP_EXE=$(PNR_EXE) with DROP_DESIGN set to the
+# placed .odb runs it in laypnr instead. The workload's activity is made again
+# when the placed netlist is newer, and DROP_ACTIVITY= takes a default one.
 DROP_DIR ?= $(PNR_ROOT)/$(PNR_BUILD)/checks/placed_drop
-DROP_DESIGN ?= $(PNR_RESULTS)/3_place.odb
+DROP_EXE ?= openroad
+DROP_DESIGN ?= $(PNR_DIR)/placed.def
 DROP_SDC ?= $(PNR_RESULTS)/3_place.sdc
 DROP_SOURCES ?= $(PNR_ROOT)/$(or $(POWER_SOURCES),signoff/power_sources.toml)
 DROP_LIMITS ?= $(PNR_ROOT)/signoff/$(PNR_NICKNAME).limits.toml
@@ -270,8 +273,8 @@ check-placed-drop:
 	@test -f $(DROP_DESIGN) || { echo "check-placed-drop: $(DROP_DESIGN) is missing (make place)"; exit 1; }
 	$(if $(DROP_ACTIVITY),@[ $(DROP_ACTIVITY) -nt $(ACTIVITY_NETLIST) ] || $(MAKE) --no-print-directory placed-activity)
 	@mkdir -p $(DROP_DIR)
-	@status=0; cd $(DROP_DIR) && $(ORFS) WORK_HOME=$(DROP_DIR) NUM_CORES=$(DROP_THREADS) \
-	    DROP_DIR=$(DROP_DIR) DROP_DESIGN=$(DROP_DESIGN) DROP_SDC=$(DROP_SDC) DROP_SOURCES=$(DROP_SOURCES) \
+	@status=0; cd $(DROP_DIR) && $(ORFS) WORK_HOME=$(DROP_DIR) NUM_CORES=$(DROP_THREADS) OPENROAD_EXE=$(DROP_EXE) \
+	    DROP_DIR=$(DROP_DIR) DROP_DESIGN=$(abspath $(DROP_DESIGN)) DROP_SDC=$(DROP_SDC) DROP_SOURCES=$(DROP_SOURCES) \
 	    DROP_LIMITS=$(DROP_LIMITS) DROP_ACTIVITY=$(DROP_ACTIVITY) DROP_ACTIVITY_SCOPE=$(DROP_ACTIVITY_SCOPE) \
 	    --eval 'pnr-drop: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/placed_drop.tcl' pnr-drop \
 	    > $(DROP_DIR)/placed_drop.log 2>&1 || status=$$?; \
