@@ -138,6 +138,8 @@ you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
 Other targets: `make synth`, `make place`, `make final` (the routed layout and
 its GDS), `make bench-sim` (the bench in the four-state simulator),
 `make check-scan`, `make check-reset-x`, `make check-clocks`,
+`make check-placed-drop` (the static drop of the placed design against the
+3% limit, on the workload's activity from `make placed-activity`),
 `make signoff-design`, which rebuilds one design from the RTL to the GDS and
 runs the sign-off command and the project's own checks on it, and
 `make signoff`, which does this for both designs side by side and ends with
