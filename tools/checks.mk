@@ -76,7 +76,7 @@ check-clocks:
 # Workload activity of the placed netlist
 # The released bench's workload runs on the placed netlist and dumps the
 # toggles of the whole run as SAIF, which the placed drop check reads. The
-# whole run takes about 40 minutes at 32 multipliers, and ACTIVITY_ARGS=
+# whole run takes about 45 minutes at 32 multipliers, and ACTIVITY_ARGS=
 # +stop_ns=N cuts it short after N ns from the start. OpenROAD's SAIF reader
 # takes a single top instance, so the block that poppy writes for the bench's
 # package is left out.
