@@ -44,9 +44,10 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Eight records have no row: m16-recheck-1 shows the released tile's netlist
+Nine records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
-the derivative's outline at its RTL freeze, checks-1 shows each of the project's own checks
+the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
+both placed designs before routing, checks-1 shows each of the project's own checks
 failing once on a bad input, mutants-1 gives the mutant survivors with the
 tests that answered them, bench-1 shows the testbench deriving its step
 timing from the capability register, mults-1 shows elaboration stopping at a
