@@ -27,13 +27,18 @@ signoff-5    sign-off, stopped  \-      \-      \-     0        0     \-      04
 signoff-5    sign-off, all but  +55.7   0       +11.4  0        0     6,641   3182e90
              crossings (record)
 signoff-5    sign-off, release  +55.7   0       +11.4  0        0     6,641   655ff84
-m32-synth-1  synthesis          \-     \-      \-     \-       \-    7,328   2e657a9
+m32-synth-1  synthesis          \-      \-      \-     \-       \-    7,328   2e657a9
 m32-trial-1  detailed placement -20.8   -24.7   \-     \-       \-    \-      2e657a9
 m32-signoff  sign-off, all but  +69.2   0       +10.0  0        0     9,489   2e657a9
 -1           gatesim, record
 m32-signoff  sign-off, open     +69.2   0       +10.0  0        0     9,489   4dae7fb
 -1           on gatesim
              (record)
+signoff-6    sign-off, stopped  \-      \-      \-     0        0     \-      adb13ed
+             (first try)
+signoff-6    sign-off, both     +55.7,  0       +11.4, 0        0     6,641,  00e7e5e
+             designs, 1 of 12   +69.2           +10.0                 9,489
+             steps failed
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``. Its synthesis

@@ -27,13 +27,17 @@ resolve stay in the corner.
 
 ## Targets and results
 
-Every figure names the run that gave it. The released tile is signed off in
-release 1.0 (run signoff-5, commit 655ff84). The derivative's figures are
-from run m32-signoff-1 on its frozen RTL, whose sign-off ends SIGNOFF OPEN
-with one item listed against the locked testbench (below), so it is not yet
-signed off.
+Every figure below is from run signoff-6, in which `make signoff` built
+both designs from a clean checkout of commit 00e7e5e and ended
+`signoff: 1 of 12 steps failed`. The released tile gave SIGNOFF PASS and
+passed its five own checks, with every figure equal to release 1.0's (run
+signoff-5). The derivative gave the same figures as its first whole run
+(m32-signoff-1) and passed its five own checks, but its sign-off command
+ended SIGNOFF OPEN on one item listed against the locked testbench (below),
+so it is not yet signed off. The commits after 00e7e5e add the placed drop
+check (its own make targets, which no other step uses) and documents.
 
-| Target | Limit | `soapberry_tc` (signoff-5) | `soapberry_tc_m32` (m32-signoff-1) |
+| Target | Limit | `soapberry_tc` | `soapberry_tc_m32` |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +189.7 ps (shift) | +69.2 ps (func), +204.5 ps (shift) |
 | Hold at SS and FF, 10 ps uncertainty | >= 0 | +16.1 ps SS, +11.4 ps FF | +18.5 ps SS, +10.0 ps FF |
@@ -41,7 +45,7 @@ signed off.
 | Core insertion delay | <= 350 ps | 327.3 ps | 345.8 ps |
 | Hold buffers | <= 10% of standard-cell area | 3.06% | 3.48% |
 | SLVT cells | <= 28% | 11.87% | 6.86% |
-| Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% | 2.77% (VSS) |
+| Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% | VDD 2.25%, VSS 2.77% |
 | Step latency, first operand read to write | <= 16 cycles | 15 cycles | 13 cycles |
 | Pass overhead beyond 524,288 / multipliers cycles | <= 320 cycles | 273 (33,041 a pass) | 273 (16,657 a pass) |
 | Multipliers read from the capability register | 16; 32 for the derivative | 16 | 32 |
@@ -68,10 +72,10 @@ busy the machine is (run rtl-reach-1):
 - Released tile: 21,449 to 21,713 of 22,056 compare points proved. The other
   343 to 607, in the multiplier array and, on a loaded machine, also in the
   product tree and the slot map, rest on 64 random runs of 20,000 cycles.
-  Run signoff-5 proved all but 343.
+  Runs signoff-5 and signoff-6 proved all but 343.
 - Derivative: the doubled arrays and trees need about nine minutes in that
   pass, so its configuration gives the tools ten times their default time.
-  Run m32-signoff-1 proved all but 645 of 26,805 points: 636 in the
+  Runs m32-signoff-1 and signoff-6 proved all but 645 of 26,805 points: 636 in the
   multiplier arrays, 7 in the slot adds and 2 in path X's product tree rest
   on random cycles. At the default time limit 1,975 were left.
 
@@ -116,6 +120,8 @@ interface specification describe it, and its records are:
 | m32-trial-1 | placed trial: three-input slot add kept (+25.8 ps placed), corner at 39% of its rows |
 | m32-outline-1 | RTL freeze and outline: side 243.54 um, die 59,311.73 um2 |
 | m32-signoff-1 | first whole sign-off and the project's own five steps |
+| m32-drop-1 | drop of the placed design before routing: VDD 2.13%, VSS 2.53% (2.14% over the corner) |
+| signoff-6 | `make signoff` of both designs from a clean checkout |
 
 What stays open on the derivative:
 
@@ -128,7 +134,10 @@ What stays open on the derivative:
 - Its outline, 59,311.73 um2, is not yet a goal of its locked limits.
 - The insertion delay is 4.2 ps under its limit.
 - The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
-  the nearest VSS bump of the assumed 40 um lattice.
+  the nearest VSS bump of the assumed 40 um lattice. The grid over the corner
+  was checked from the placed design's power before routing (2.14% on VSS,
+  run m32-drop-1), with the router's own drop solver set aside because it
+  disagreed with OpenROAD's.
 - Four new mutants survived the locked testbench (pass end by one edge, the
   clock enable of the lowest slot, and the test and force pins of two clock
   gates): 90% caught over all modules and 75% in control. A directed bench
@@ -169,8 +178,8 @@ Closed:
 - For the derivative: synthesis, placed trial, RTL freeze and outline,
   floorplan, 17 scan chains, clock tree, routing with no overflow and no
   violation, fill, GDS, the hand-off views and the project's own five checks,
-  all passing in run m32-signoff-1. Every sign-off check but the gate-level
-  simulation passes.
+  all passing in runs m32-signoff-1 and signoff-6. Every sign-off check but
+  the gate-level simulation passes.
 
 Open: the items listed above.
 
@@ -205,8 +214,11 @@ the pass timing, in the same simulator),
 3% limit, on the workload's activity from `make placed-activity`),
 `make signoff-design`, which rebuilds one design from the RTL to the GDS and
 runs the sign-off command and the project's own checks on it, and
-`make signoff`, which does this for both designs side by side and ends with
-`signoff: N of 12 steps failed`. The derivative's description repeats the
+`make signoff`, which does this for both designs and ends with
+`signoff: N of 12 steps failed`. It builds the two layouts side by side and
+runs the two sign-off commands one after the other, since each can take
+about 20 GB, with each design's own checks beside the next command. It took
+51 minutes in run signoff-6. A command step passes only at SIGNOFF PASS. The derivative's description repeats the
 files, bench and model of `design.json`, so edit both, and `make check-designs`
 compares them.
 
