@@ -547,10 +547,22 @@ Floorplan at 32
 ~~~~~~~~~~~~~~~
 
 The derivative keeps the released floorplan's rules, L shape, edge
-assignment, pins and macro arrangement. Its outline is sized at its RTL
-freeze. Paths X and Y run side by side from the notch corner towards the slot
-file, each beside its own operand selects. The result skid buffer and output
-registers may leave the corner for the south edge of the south arm.
+assignment, pins and macro arrangement. Its outline was sized at its RTL
+freeze: the scan-inserted netlist takes 21,635 um2 at the floorplan stage,
+so the side is 243.54 um, the L 43,436 um2 at 49.81%, and the bounding-box
+die 59,311.73 um2.
+
+The plan put paths X and Y side by side from the notch corner towards the
+slot file. That would put about 6,400 um2 of logic into the corner's
+10,813 um2 of rows, over the 55% bound, so no region is imposed. Global
+placement puts path X with its selects beside the A operand registers in
+the west arm and path Y beside the B operand registers in the south arm, and
+keeps the slot file and resolve in the corner. The corner then holds 39% of
+its rows at placement and the arms 55 to 57%, and the result skid buffer and
+output registers stay in their strip at the corner's south edge. Each
+path's slice products cross from its arm into the corner, which the timing
+absorbs: the placed trial's worst end is -20.8 ps before repair, and the
+routed design has +69.2 ps.
 
 Budgets at 32
 ~~~~~~~~~~~~~
@@ -561,7 +573,7 @@ Item            Budget
 standard cells  about 52,000 after synthesis at MULTS = 32, against a
                 locked ceiling of 96,000
 outline         the released tile's rule, sized at the derivative's RTL
-                freeze
+                freeze: side 243.54 um, die 59,311.73 um2
 step latency    at most 16 cycles at the macro pins, 13 by design
 pass            16,384 cycles of steps; at most 320 cycles of overhead per
                 pass
