@@ -132,6 +132,9 @@ What stays open on the derivative:
   signed off. Every run passes from the other random starts and from all
   ones, and on the RTL.
 - Its outline, 59,311.73 um2, is not yet a goal of its locked limits.
+- Its hand-off views carry the same macro name as the released tile's,
+  `soapberry_tc`, and differ only by their folder (`build/m32/handoff`).
+  An SM that places both tiles must rename one.
 - The insertion delay is 4.2 ps under its limit.
 - The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
   the nearest VSS bump of the assumed 40 um lattice. The grid over the corner
