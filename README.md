@@ -35,7 +35,9 @@ signoff-5). The derivative gave the same figures as its first whole run
 (m32-signoff-1) and passed its five own checks, but its sign-off command
 ended SIGNOFF OPEN on one item listed against the locked testbench (below),
 so it is not yet signed off. The commits after 00e7e5e add the placed drop
-check (its own make targets, which no other step uses) and documents.
+check and documents. The drop check's targets sit in the flow's make
+include, so a rebuild redoes the layout stages. The derivative's layout,
+rebuilt so, came out byte for byte the same (routed DEF and netlist).
 
 | Target | Limit | `soapberry_tc` | `soapberry_tc_m32` |
 |---|---|---|---|
