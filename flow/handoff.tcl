@@ -3,7 +3,7 @@
 set view $::env(HANDOFF_VIEW)
 set out_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
-set design soapberry_tc
+set design $::env(HANDOFF_NAME)
 set checked_inputs {fill_data[0] fill_valid cmd_valid cmd_data[0] res_ready ring_in[0]}
 set checked_outputs {fill_ready[0] cmd_ready res_data[0] res_valid ring_out[0]}
 
@@ -252,10 +252,13 @@ if {$view eq "abstract"} {
     # Write the hand-off abstract
     # M1 to M7 are blocked as a whole, over the L where the notch is clear.
     # M8 and M9 keep the shapes of the grid, and the implant and pad layers
-    # that the tool also blocks are left out.
+    # that the tool also blocks are left out. The macro takes the design's
+    # name, since both designs are laid out from the same top module.
+    set block_name [$block getName]
     set lef [open $out_dir/$design.lef w]
     set section pins
     foreach line $lines {
+        regsub "^(\\s*(MACRO|FOREIGN|END)\\s+)${block_name}(\\s|$)" $line "\\1$design\\3" line
         if {[string trim $line] eq "OBS"} {
             set section obstructions
             puts $lef $line
@@ -287,8 +290,15 @@ if {$view eq "abstract"} {
     close $lef
     puts "handoff: notch clear on [expr {7 - [llength [dict keys [dict filter $in_notch key M\[1-7\]]]]}] of 7 signal layers"
 
-    # Write the constraints as read
-    write_sdc -no_timestamp $out_dir/$design.sdc
+    # Write the constraints as read, under the design's name
+    write_sdc -no_timestamp $work_dir/$design.sdc
+    set in [open $work_dir/$design.sdc]
+    set out [open $out_dir/$design.sdc w]
+    while {[gets $in line] >= 0} {
+        puts $out [regsub "^current_design ${block_name}\$" $line "current_design $design"]
+    }
+    close $in
+    close $out
     puts "handoff: abstract and constraints written"
 } else {
     # Record the flat port figures

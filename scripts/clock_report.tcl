@@ -24,6 +24,7 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 
 # Read the options
 set options [dict create \
+    design soapberry_tc \
     def $root/build/pnr/final.def \
     spef "" \
     sdc $root/constraints/soapberry_tc.func.sdc \
@@ -106,6 +107,8 @@ foreach macro $macro_names {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+puts "clock_report: design [dict get $options design]"
+figure design [dict get $options design]
 puts "clock_report: reading [dict get $options def]"
 read_def [dict get $options def]
 figure def [dict get $options def]
