@@ -7,6 +7,9 @@ HANDOFF_DIR ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_SIGNOFF_DIR ?= $(HANDOFF_BUILD)/signoff/$(or $(DESIGN),soapberry_tc)
 HANDOFF_CHECKS_DIR ?= $(HANDOFF_BUILD)/checks/final
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_NAME ?= $(or $(DESIGN),soapberry_tc)
+HANDOFF_TOP := soapberry_tc
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 HANDOFF_SDC = $(HANDOFF_ROOT)/constraints/soapberry_tc.func.sdc
 HANDOFF_CORNERS = slow fast typical
@@ -27,10 +30,11 @@ handoff_spef = $(HANDOFF_SIGNOFF_DIR)/parasitics/$(handoff_kit.$(1)).spef
 HANDOFF_LAYOUT = $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
 HANDOFF_INPUTS = $(HANDOFF_LAYOUT) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
 	$(HANDOFF_CHECKS_DIR)/clock_report.json $(HANDOFF_CHECKS_DIR)/clock_report.log \
-	$(HANDOFF_ROOT)/flow/handoff.tcl $(HANDOFF_ROOT)/tools/handoff.mk $(sort $(wildcard $(HANDOFF_ROOT)/constraints/*))
+	$(HANDOFF_ROOT)/flow/handoff.tcl $(HANDOFF_ROOT)/tools/handoff.mk $(sort $(wildcard $(HANDOFF_ROOT)/constraints/*)) \
+	$(HANDOFF_ROOT)/scripts/rename_gds.py $(HANDOFF_ROOT)/scripts/check_handoff_names.py
 HANDOFF_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | tail -n 1) $(shell sta -version 2>/dev/null)
 
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
+HANDOFF_RUN = HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
 	HANDOFF_ODB=$(PNR_DIR)/final.odb HANDOFF_DEF=$(PNR_DIR)/final.def HANDOFF_NETLIST=$(PNR_DIR)/final.v \
 	HANDOFF_TECH_LEF=$(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 
@@ -51,31 +55,45 @@ handoff-inputs:
 # Rebuild the views when the hash of their inputs changes
 $(HANDOFF_DIR)/handoff.hash: handoff-inputs
 	@mkdir -p $(HANDOFF_WORK)
-	@hash=$$( { sha256sum $(HANDOFF_INPUTS) | cut -c1-64; echo "$(HANDOFF_TOOL_VERSION) $(HANDOFF_THREADS) $(HANDOFF_CORNERS)"; } \
+	@hash=$$( { sha256sum $(HANDOFF_INPUTS) | cut -c1-64; echo "$(HANDOFF_TOOL_VERSION) $(HANDOFF_THREADS) $(HANDOFF_CORNERS) $(HANDOFF_NAME)"; } \
 	    | sha256sum | cut -c1-32); \
 	if [ "$$hash" = "$$(cat $@ 2>/dev/null)" ]; then \
 	    echo "handoff: views are up to date"; \
 	else \
 	    rm -f $@; \
 	    $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	        HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) handoff-views \
+	        HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) handoff-views \
 	        && echo $$hash > $@; \
 	fi
 	@test -f $@
 
-.PHONY: handoff-views handoff-copies handoff-abstract handoff-check
+.PHONY: handoff-views handoff-clear handoff-copies handoff-abstract handoff-check
 
-handoff-views: handoff-copies handoff-abstract $(addprefix handoff-view-,$(HANDOFF_CORNERS))
+handoff-views: handoff-clear
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) handoff-check
+	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) \
+	    handoff-copies handoff-abstract $(addprefix handoff-view-,$(HANDOFF_CORNERS))
+	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) \
+	    handoff-check
+
+# Drop the views of an earlier build
+# A view under another name would otherwise stay beside the new ones.
+handoff-clear:
+	mkdir -p $(HANDOFF_WORK)
+	find $(HANDOFF_DIR) -maxdepth 1 -type f ! -name handoff.hash -delete
 
 # Copy the layout, the netlist, the parasitics and the clock report
+# Both designs are laid out from the top module soapberry_tc, so the GDS top
+# cell, the netlist's module and the SPEF's design take the design's name here.
 handoff-copies:
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/soapberry_tc.gds
-	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/soapberry_tc.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$(corner)) $(HANDOFF_DIR)/soapberry_tc.$(corner).spef;)
-	cp $(HANDOFF_CHECKS_DIR)/clock_report.json $(HANDOFF_DIR)/soapberry_tc.clocks.json
-	grep -v '^\[INFO' $(HANDOFF_CHECKS_DIR)/clock_report.log > $(HANDOFF_DIR)/soapberry_tc.clocks.txt
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/rename_gds.py $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(HANDOFF_NAME).gds \
+	    --old $(HANDOFF_TOP) --new $(HANDOFF_NAME)
+	sed 's/^module $(HANDOFF_TOP) (/module $(HANDOFF_NAME) (/' $(PNR_DIR)/final.v > $(HANDOFF_DIR)/$(HANDOFF_NAME).v
+	$(foreach corner,$(HANDOFF_CORNERS),sed '1,20s/^\*DESIGN "$(HANDOFF_TOP)"$$/*DESIGN "$(HANDOFF_NAME)"/' \
+	    $(call handoff_spef,$(corner)) > $(HANDOFF_DIR)/$(HANDOFF_NAME).$(corner).spef;)
+	cp $(HANDOFF_CHECKS_DIR)/clock_report.json $(HANDOFF_DIR)/$(HANDOFF_NAME).clocks.json
+	grep -v '^\[INFO' $(HANDOFF_CHECKS_DIR)/clock_report.log > $(HANDOFF_DIR)/$(HANDOFF_NAME).clocks.txt
 
 # Write the abstract and the constraints
 handoff-abstract:
@@ -105,5 +123,8 @@ handoff-check:
 	    sed -n '/^port /,$$p' $(HANDOFF_WORK)/check_$$corner.log; \
 	    grep -q "^handoff: .* 0 failed$$" $(HANDOFF_WORK)/check_$$corner.log || failed=$$((failed + 1)); \
 	done; \
-	echo "handoff-check: $$(( $(words $(HANDOFF_CORNERS)) - failed )) passed, $$failed failed"; \
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_handoff_names.py $(HANDOFF_NAME) $(HANDOFF_DIR) \
+	    > $(HANDOFF_WORK)/names.log 2>&1 || failed=$$((failed + 1)); \
+	cat $(HANDOFF_WORK)/names.log; \
+	echo "handoff-check: $$(( $(words $(HANDOFF_CORNERS)) + 1 - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
