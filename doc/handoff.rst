@@ -1,32 +1,51 @@
 Hand-off views
 ==============
 
-Soapberry-TC reaches you as one hardened block, ``soapberry_tc``, with its
-layout, its scan-inserted netlist, its parasitics and an abstract for timing
-and placement at the SM level. Every file is written from the signed-off
-layout by ``make handoff``, which runs after ``make signoff`` in the same
-build and writes into ``build/handoff``. The outline, the pins and the port
-budgets are described in the integration notes.
+Soapberry-TC reaches you as a hardened block in one of two designs, each
+with its layout, its scan-inserted netlist, its parasitics and an abstract
+for timing and placement at the SM level:
+
+====================== ============ ========== =================================================
+Design                 Multipliers  Square     Written by
+====================== ============ ========== =================================================
+``soapberry_tc``       16           229.5 um   ``make handoff`` into ``build/handoff``
+``soapberry_tc_m32``   32           243.54 um  ``make DESIGN=soapberry_tc_m32 handoff`` into
+                                               ``build/m32/handoff``
+====================== ============ ========== =================================================
+
+Every file is written from the signed-off layout, and ``make signoff``
+writes both sets. The outline, the pins and the port budgets are described
+in the integration notes. The two designs have the same ports.
+
+Each design is known by its own name in every view, so that an SM can
+instantiate either one and a library can hold both. Both are laid out from
+the RTL top module ``soapberry_tc``, so the derivative's GDS top cell,
+netlist module and SPEF design are renamed as the views are written, and its
+abstract, timing models, constraints and clock report are written under its
+name. Apart from the name, each view is the file that was signed off.
+``make handoff`` fails when any view of a design carries another name.
 
 Files
 -----
 
-=============================== ================================================================
+Each file begins with the design's name, written NAME below.
+
+=============================== ======================================================================
 File                            Content
-=============================== ================================================================
-``soapberry_tc.gds``            the final layout, cells and macros merged
-``soapberry_tc.v``              the routed netlist with the 17 scan chains stitched
-``soapberry_tc.slow.spef``      parasitics of the routed layout for the slow corner (SS)
-``soapberry_tc.fast.spef``      parasitics for the fast corner (FF)
-``soapberry_tc.typical.spef``   parasitics for the typical corner (TT)
-``soapberry_tc.lef``            the abstract: outline, pins and obstructions
-``soapberry_tc_slow.lib``       timing model at SS, 0.63 V and 100 C
-``soapberry_tc_fast.lib``       timing model at FF
-``soapberry_tc_typical.lib``    timing model at TT
-``soapberry_tc.sdc``            the functional mode's constraints as the timer read them
-``soapberry_tc.clocks.txt``     the clock report of the signed-off layout
-``soapberry_tc.clocks.json``    the same figures for scripts
-=============================== ================================================================
+=============================== ======================================================================
+``NAME.gds``                    the final layout, cells and macros merged, with top cell NAME
+``NAME.v``                      the routed netlist with the 17 scan chains stitched, module NAME
+``NAME.slow.spef``              parasitics of the routed layout for the slow corner (SS)
+``NAME.fast.spef``              parasitics for the fast corner (FF)
+``NAME.typical.spef``           parasitics for the typical corner (TT)
+``NAME.lef``                    the abstract (macro NAME): outline, pins and obstructions
+``NAME_slow.lib``               timing model at SS, 0.63 V and 100 C, library ``NAME_slow``, cell NAME
+``NAME_fast.lib``               timing model at FF
+``NAME_typical.lib``            timing model at TT
+``NAME.sdc``                    the functional mode's constraints as the timer read them
+``NAME.clocks.txt``             the clock report of the signed-off layout
+``NAME.clocks.json``            the same figures for scripts, with the design's name
+=============================== ======================================================================
 
 The layout, the netlist and the SPEF files are copies of the signed-off
 files. The parasitics are the sign-off extraction, not the router's own
@@ -36,7 +55,8 @@ identical and differ only in name.
 Abstract
 --------
 
-The macro is as large as the bounding square of the L, 229.5 x 229.5 um. Its
+The macro is as large as the bounding square of the L (229.5 um or
+243.54 um on a side). Its
 signal pins lie on M4 and M5 at the outer edges and at the two edges of the
 notch. The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's
 grid, which you join from your own M9 or bumps.
@@ -81,7 +101,7 @@ models time those paths against the clock and are too tight there.
 Constraints
 -----------
 
-``soapberry_tc.sdc`` holds the functional mode as it was timed at
+``NAME.sdc`` holds the functional mode as it was timed at
 sign-off, with ``test_mode`` and ``scan_en`` at 0 and the port budgets of
 the integration notes. Each port delay counts from a register clock pin whose
 arrival lies at the mean of its clock (``-reference_pin``), so you can time
