@@ -49,7 +49,7 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Nine records have no row: m16-recheck-1 shows the released tile's netlist
+Eleven records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
 the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
 both placed designs before routing, checks-1 shows each of the project's own checks
@@ -57,7 +57,10 @@ failing once on a bad input, mutants-1 gives the mutant survivors with the
 tests that answered them, bench-1 shows the testbench deriving its step
 timing from the capability register, mults-1 shows elaboration stopping at a
 multiplier count other than 16, scan-en-1 times the scan enable in the
-shift mode on the layout of run signoff-4, and rtl-reach-1 shows the RTL
-comparison's reach moving with the machine's load. The figures that later whole sign-off runs are held
+shift mode on the layout of run signoff-4, rtl-reach-1 shows the RTL
+comparison's reach moving with the machine's load, bench-arm-1 shows the
+testbench's port transfers waiting for the core reset, with gate-level
+simulation of both designs and the faults that still fail it, and
+m32-handoff-1 shows each design's hand-off views under its own name. The figures that later whole sign-off runs are held
 to stand in ``signoff.csv``, written by the record runs of signoff-5 and,
 for the derivative, of m32-signoff-1.
