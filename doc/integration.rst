@@ -2,7 +2,8 @@ Integration notes
 =================
 
 These notes are for the owner of the streaming multiprocessor (SM) that places
-eight Soapberry-TC tiles. The tile is one flat block, ``soapberry_tc``, with an
+eight Soapberry-TC tiles. The tile is one flat block, ``soapberry_tc``, or
+``soapberry_tc_m32`` for the derivative with 32 multipliers, with an
 L-shaped outline whose northeast quarter is left to the SM's dispatch and issue
 logic. Its ports and protocols are given in the interface specification, and
 its design in the plan.
@@ -13,7 +14,9 @@ Outline and pins
 The outline is a square bounding box of side S with its northeast quarter
 removed. S was fixed at RTL freeze from 50% utilization of the L-shaped core
 at 229.5 um, so the bounding box is 52,670 um2 and the notch corner lies at
-(114.75, 114.75) um. You receive the outline as a LEF abstract.
+(114.75, 114.75) um. The derivative's S is 243.54 um, which gives a bounding
+box of 59,311.73 um2 and the notch corner at (121.77, 121.77) um. You receive
+the outline as a LEF abstract.
 
 =============================== =====================================================
 Edge                            Pins

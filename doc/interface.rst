@@ -16,8 +16,10 @@ released tile        16          4 cycles       32,768 cycles  16
 ``soapberry_tc_m32`` 32          2 cycles       16,384 cycles  32
 ==================== =========== ============== ============== ==============
 
-Both are the module ``soapberry_tc``, and the ports, protocols, results, pass
-overhead and step latency bound are the same on both.
+Both are the RTL module ``soapberry_tc``, and the ports, protocols, results,
+pass overhead and step latency bound are the same on both. The hardened
+derivative and its hand-off views are named ``soapberry_tc_m32``, as the
+hand-off guide describes.
 
 Every interface of the core clock is a valid/ready pair. A transfer takes
 place at a rising edge of ``core_clk`` at which both valid and ready are high.

@@ -411,7 +411,8 @@ Derivative soapberry_tc_m32
 
 The derivative ``soapberry_tc_m32`` is the same tile at ``MULTS = 32``, built
 from the same RTL and the same top, ``soapberry_tc``, with the same ports. Its
-design description sets the define ``SOAPBERRY_TC_MULTS`` to 32. The released
+design description sets the define ``SOAPBERRY_TC_MULTS`` to 32, and its
+hand-off views carry its own name, ``soapberry_tc_m32``. The released
 tile is unchanged. At 16 the RTL elaborates as before, and its synthesized
 netlist is byte for byte that of release 1.0.
 
