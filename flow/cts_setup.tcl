@@ -7,6 +7,54 @@ set units [$block getDbUnitsPerMicron]
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
+# Copy clock gates for distant registers
+# Each entry of CLOCK_GATE_COPIES is GATE:REGISTERS, a gate instance and a
+# pattern of register names. The copy shares the gate's inputs and drives the
+# matching registers from their centroid. A gate whose registers lie in two
+# clusters far apart otherwise gets a tree level more than the rest below it.
+set copies [expr {[info exists ::env(CLOCK_GATE_COPIES)] ? $::env(CLOCK_GATE_COPIES) : {}}]
+foreach entry $copies {
+    lassign [split $entry :] gate_name pattern
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        utl::error FLW 951 "Clock gate $gate_name does not exist."
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] ${gate_name}_copy]
+    set gated [odb::dbNet_create $block ${gate_name}_copy_clk]
+    $gated setSigType CLOCK
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$copy findITerm GCLK] connect $gated
+
+    # Move the matching registers over
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+            $iterm disconnect
+            $iterm connect $gated
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        utl::error FLW 952 "No register behind $gate_name matches $pattern."
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "cts_setup: copied %s for %d registers at (%.1f, %.1f) um" $gate_name [llength $xs] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+if {[llength $copies] > 0} {
+    detailed_placement
+}
+
 # Take the macro clock pins off the tree
 # Each macro gets a clock buffer beside its pins, fed through a lead buffer
 # whose input joins the register sinks. The tree builder balances the
