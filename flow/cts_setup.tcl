@@ -191,3 +191,12 @@ puts [format "cts_setup: trunk from core_clk to (%.1f, %.1f) um drives %d sinks"
 # up), and the router draws wider rules at the least width, so the trunk
 # keeps the normal width at double spacing.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
+
+# Cells of the tree
+# The tree's own arguments replace the flow's, CTS_BUF_LIST among them, so the
+# list is given here. Without one the tree builder may pad a branch with a
+# delay cell, and where that cell drives a macro clock buffer once the lead
+# buffer is gone, the macro is clocked after its input registers.
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+    set_cts_config -buf_list $::env(CTS_BUF_LIST)
+}

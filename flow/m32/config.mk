@@ -18,3 +18,10 @@ export DIE_SIDE = 243.54
 # clock gate. A copy of the gate beside them spares the tree a level below
 # the gate (run m32-tree-1).
 export CLOCK_GATE_COPIES = u_acc_banks.u_c_gate.u_icg:u_acc_banks.step_tag_q*
+
+# The tree is built of buffers alone. A delay cell that it had put ahead of
+# the clock buffers of two B operand banks clocked them 15 ps after their
+# input registers, the latest sinks of the tree.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+    BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
