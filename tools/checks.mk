@@ -73,6 +73,19 @@ check-clocks:
 	    --json $(CHECKS_DIR)/clock_report.json --macros $(MACROS) \
 	    $(CHECK_CLOCK_ARGS) 2>&1 | tee $(CHECKS_DIR)/clock_report.log | grep -v '^\[INFO'
 
+# Trace the core clock's latest and earliest sinks at the tree, global route or final stage
+# CLOCK_PATH_SINKS in the environment names other sinks to trace.
+CLOCK_PATHS_STAGE ?= cts
+
+.PHONY: clock-paths
+
+clock-paths:
+	cd $(PNR_DIR) && $(ORFS) PNR_DIR=$(PNR_DIR) REPORT_STAGE=$(CLOCK_PATHS_STAGE) \
+	    REPORT_ODB=$(pnr_report_odb.$(CLOCK_PATHS_STAGE)) REPORT_SDC=$(pnr_report_sdc.$(CLOCK_PATHS_STAGE)) \
+	    --eval 'pnr-report: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/clock_paths.tcl' pnr-report \
+	    > $(PNR_DIR)/clock_paths_$(CLOCK_PATHS_STAGE).log 2>&1
+	grep "^clock_paths\|^  " $(PNR_DIR)/clock_paths_$(CLOCK_PATHS_STAGE).log
+
 # Workload activity of the placed netlist
 # The released bench's workload runs on the placed netlist and dumps the
 # toggles of the whole run as SAIF, which the placed drop check reads. The
