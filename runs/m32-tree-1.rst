@@ -212,6 +212,13 @@ on this path, where the layout of run signoff-6 had rebuilt cells. With the
 flow's extraction its data path takes 1,155 ps, against 780 ps and 381 ps of
 slack before.
 
+Further runs of the command passed the placement, structure, electrical,
+equiv and rtl checks on the same layout. The copied gate is legally placed,
+no slew or capacitance is over its limit, the final netlist, copy included,
+is proved equal to the synthesized one register by register, and the RTL
+comparison left 647 of 26,805 points to random cycles (645 in run
+signoff-6).
+
 The record check of the next whole sign-off holds the derivative's setup and
 hold slack within 2% of the recorded +69.2 and +10.0 ps, so it will fail
 until a record run writes the derivative's figures again.
@@ -228,8 +235,7 @@ Not checked
 -----------
 
 The whole sign-off was not run, so gate-level simulation, power, drop, DRC,
-LVS and the register comparisons with the copied gate wait for it. The
-sign-off compares clock gates as enables, which should cover the copy. The
-settings were not tried on the released tile, whose latest group spans
-70 um and sits 22.7 ps under the limit. The tree builder's summary lines of
-the three trees are kept with the tool log excerpts under the run's name.
+LVS and the remaining checks wait for it. The settings were not
+tried on the released tile, whose latest group spans 70 um and sits 22.7 ps
+under the limit. The tree builder's summary lines of the three trees are
+kept with the tool log excerpts under the run's name.
