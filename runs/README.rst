@@ -39,8 +39,12 @@ signoff-6    sign-off, stopped  \-      \-      \-     0        0     \-      ad
 signoff-6    sign-off, both     +55.7,  0       +11.4, 0        0     6,641,  00e7e5e
              designs, 1 of 12   +69.2           +10.0                 9,489
              steps failed
-m32-tree-1   GDS, sign-off      +39.2   0       +11.0  0        0     9,519   a6e1e23
+m32-tree-1   GDS, sign-off      +39.2   0       +11.0  0        0     9,519   6ecbdc0
              slack and clocks
+signoff-7    sign-off, both     +55.7,  0       +11.4, 0        0     6,641,  b8ba123
+             designs, release   +69.2           +10.0                 9,489
+             bars, 0 of 12
+             steps failed
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``. Its synthesis
