@@ -19,17 +19,17 @@ soapberry_tc,wire_length_um,513456
 soapberry_tc_m32,bench_multipliers,32
 soapberry_tc_m32,bench_pass_cycles,16657
 soapberry_tc_m32,bench_step_latency_cycles,13
-soapberry_tc_m32,cell_area_um2,9489.29
+soapberry_tc_m32,cell_area_um2,9518.96
 soapberry_tc_m32,core_area_um2,58264.3
 soapberry_tc_m32,die_area_um2,59311.7
-soapberry_tc_m32,excepted_endpoints,17861
+soapberry_tc_m32,excepted_endpoints,17865
 soapberry_tc_m32,exceptions,10
-soapberry_tc_m32,hold_slack_ns,0.010043
+soapberry_tc_m32,hold_slack_ns,0.011035
 soapberry_tc_m32,max_delays_ns,6.25
 soapberry_tc_m32,pass_overhead_cycles,273
 soapberry_tc_m32,period_ns,1.25
-soapberry_tc_m32,power_mw,161.367
-soapberry_tc_m32,setup_slack_ns,0.069155
+soapberry_tc_m32,power_mw,161.621
+soapberry_tc_m32,setup_slack_ns,0.039224
 soapberry_tc_m32,synth_cells,51842
-soapberry_tc_m32,timed_endpoints,44672
-soapberry_tc_m32,wire_length_um,640513
+soapberry_tc_m32,timed_endpoints,44675
+soapberry_tc_m32,wire_length_um,636568
