@@ -563,7 +563,22 @@ its rows at placement and the arms 55 to 57%, and the result skid buffer and
 output registers stay in their strip at the corner's south edge. Each
 path's slice products cross from its arm into the corner, which the timing
 absorbs: the placed trial's worst end is -20.8 ps before repair, and the
-routed design has +69.2 ps.
+routed design has +39.2 ps (run signoff-8).
+
+Clock tree at 32
+~~~~~~~~~~~~~~~~
+
+The derivative's tree follows the released one, with two settings of its
+own in its flow configuration. The accumulator banks' C clock gate also
+clocks the ten step tag registers, which sit beside the unpack stage in the
+west arm, about 170 um from the C registers in the corner's south strip. A
+copy of the gate with the same inputs is placed at the step tag registers
+and takes them over, so neither gate needs a tree level more than the rest.
+The tree is built of plain buffers, because a delay cell that the tree
+builder put ahead of two B operand macros' clock buffers clocked those
+macros after their input registers. The insertion delay is 329.7 ps, 20.3 ps
+under the target, and the skew 59.3 ps (run m32-tree-1, signed off in run
+signoff-8).
 
 Budgets at 32
 ~~~~~~~~~~~~~

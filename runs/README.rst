@@ -45,6 +45,14 @@ signoff-7    sign-off, both     +55.7,  0       +11.4, 0        0     6,641,  b8
              designs, release   +69.2           +10.0                 9,489
              bars, 0 of 12
              steps failed
+signoff-8    sign-off,          \-      \-      \-     0        0     \-      3c677e9
+             stopped (release
+             and record)
+signoff-8    sign-off, m32      +39.2   0       +11.0  0        0     9,519   3c677e9
+             (record)
+signoff-8    release 1.1, both  +55.7,  0       +11.4, 0        0     6,641,  9c3fd1a
+             designs, 0 of 12   +39.2           +11.0                 9,519
+             steps failed
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``. Its synthesis
@@ -67,6 +75,8 @@ shift mode on the layout of run signoff-4, rtl-reach-1 shows the RTL
 comparison's reach moving with the machine's load, bench-arm-1 shows the
 testbench's port transfers waiting for the core reset, with gate-level
 simulation of both designs and the faults that still fail it, and
-m32-handoff-1 shows each design's hand-off views under its own name. The figures that later whole sign-off runs are held
-to stand in ``signoff.csv``, written by the record runs of signoff-5 and,
-for the derivative, of m32-signoff-1.
+m32-handoff-1 shows each design's hand-off views under its own name.
+
+The figures that later whole sign-off runs are held to stand in
+``signoff.csv``, written by the record run of signoff-5 for the released
+tile and by the record part of signoff-8 for the derivative.

@@ -7,54 +7,101 @@ multipliers and a limb-aligned exact accumulator. It is one flat block in the
 ASAP7 kit at 800 MHz with 24 SRAM macros, on an L-shaped outline whose
 northeast quarter is left to the SM's dispatch.
 
-Two designs come from the same RTL and top, `soapberry_tc`:
+Two designs come from the same RTL and top, `soapberry_tc`, and both are
+signed off in release 1.1. Each reaches you under its own name:
 
 | Design | Multipliers | Step interval | Pass | Cells after synthesis | Side |
 |---|---|---|---|---|---|
-| `soapberry_tc` (release 1.0) | 16 | 4 cycles | 32,768 cycles + fill | 34,700 | 229.5 um |
-| `soapberry_tc_m32` (derivative) | 32, on two product paths | 2 cycles | 16,384 cycles + fill | 51,842 | 243.54 um |
+| `soapberry_tc` (released tile, since release 1.0) | 16 | 4 cycles | 32,768 cycles + fill | 34,700 | 229.5 um |
+| `soapberry_tc_m32` (derivative, since release 1.1) | 32, on two product paths | 2 cycles | 16,384 cycles + fill | 51,842 | 243.54 um |
 
 ![Routed layout of soapberry_tc](doc/layout.png)
 
 ![Routed layout of soapberry_tc_m32](doc/layout_m32.png)
 
-The pictures show the routed designs of runs signoff-5 and m32-signoff-1: A
+The pictures show the routed designs of runs signoff-5 and signoff-8: A
 banks in the west arm, B banks in the south arm, accumulator banks at the
 corner's south edge. In the released tile the arithmetic fills the corner. In
 the derivative, global placement puts product path X beside the A operand
 registers and path Y beside the B operand registers, and the slot file and
 resolve stay in the corner.
 
-## Targets and results
+## Release 1.1
 
-Every figure below is from run signoff-6, in which `make signoff` built
-both designs from a clean checkout of commit 00e7e5e and ended
-`signoff: 1 of 12 steps failed`. The released tile gave SIGNOFF PASS and
-passed its five own checks, with every figure equal to release 1.0's (run
-signoff-5). The derivative gave the same figures as its first whole run
-(m32-signoff-1) and passed its five own checks, but its sign-off command
-ended SIGNOFF OPEN on one item listed against the locked testbench (below),
-so it is not yet signed off. The commits after 00e7e5e add the placed drop
-check and documents. The drop check's targets sit in the flow's make
-include, so a rebuild redoes the layout stages. The derivative's layout,
-rebuilt so, came out byte for byte the same (routed DEF and netlist).
+Release 1.1 is commit 9c3fd1a, signed off in run signoff-8. `make signoff
+SIGNOFF_FLAGS=--release` built both designs from a clean checkout beside the
+locked limits, with an empty build folder, and ended:
+
+    SIGNOFF PASS soapberry_tc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: 0 of 12 steps failed
+
+Every own check passed on both designs: scan shift, reset from an unknown
+state, the clock report, the floorplan and scan check, and the hand-off
+views with their names. Since release 1.0 these have changed:
+
+- The derivative `soapberry_tc_m32` was added, with 32 multipliers on two
+  product paths (below), and is signed off for the first time. Its outline,
+  59,311.73 um2, is now a goal of its locked limits.
+- The top-level testbench takes a transfer on the result, fill and command
+  ports only once the core is armed, at the third edge after `core_rst_n`
+  falls, as it already did for every other output check (run bench-arm-1).
+  It had taken a result beat from the derivative's random power-up state two
+  edges before the reset acts. Faults that leave `res_valid`, `cmd_ready` or
+  `fill_ready` open at the third edge still fail every run at 16 and 32
+  multipliers.
+- Each design's hand-off views carry its own name: `soapberry_tc_m32` for the
+  derivative's GDS top cell, netlist module, LEF macro, Liberty libraries and
+  cell, SPEF design, SDC design and clock reports, and `soapberry_tc` for the
+  released tile. The hand-off check holds every view to it (run
+  m32-handoff-1).
+- The derivative's clock tree copies the C clock gate of the accumulator
+  banks to the step tag registers, 171 um from the C registers that share
+  the gate, and is built of plain buffers, with no delay cell ahead of a
+  macro clock buffer. Its insertion delay fell from 345.8 to 329.7 ps (run
+  m32-tree-1). The released tile's tree and layout are unchanged.
+
+The released tile's layout, netlist and every figure but the mutant share,
+whose draw moved with the RTL's text, are release 1.0's. Its hand-off
+views are byte for byte those of run signoff-6, which rebuilt release 1.0's
+layout, but for the design's name added to the clock reports (run
+m32-handoff-1).
+
+### Targets and results
+
+Every figure below is from run signoff-8. The sign-off command measured all
+but the skew, insertion delay, hold-buffer and SLVT shares, which the
+project's clock report measured on the sign-off extraction.
 
 | Target | Limit | `soapberry_tc` | `soapberry_tc_m32` |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +189.7 ps (shift) | +69.2 ps (func), +204.5 ps (shift) |
-| Hold at SS and FF, 10 ps uncertainty | >= 0 | +16.1 ps SS, +11.4 ps FF | +18.5 ps SS, +10.0 ps FF |
-| Core skew over flops and macro clock pins | <= 80 ps | 54.2 ps | 62.5 ps |
-| Core insertion delay | <= 350 ps | 327.3 ps | 345.8 ps |
-| Hold buffers | <= 10% of standard-cell area | 3.06% | 3.48% |
-| SLVT cells | <= 28% | 11.87% | 6.86% |
+| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +189.7 ps (shift) | +39.2 ps (func), +167.3 ps (shift) |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | +16.1 ps SS, +11.4 ps FF | +16.3 ps SS, +11.0 ps FF |
+| Core skew over flops and macro clock pins | <= 80 ps | 54.2 ps | 59.3 ps |
+| Core insertion delay | <= 350 ps | 327.3 ps | 329.7 ps |
+| Hold buffers | <= 10% of standard-cell area | 3.06% | 3.20% |
+| SLVT cells | <= 28% | 11.87% | 10.73% |
 | Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% | VDD 2.25%, VSS 2.77% |
 | Step latency, first operand read to write | <= 16 cycles | 15 cycles | 13 cycles |
 | Pass overhead beyond 524,288 / multipliers cycles | <= 320 cycles | 273 (33,041 a pass) | 273 (16,657 a pass) |
 | Multipliers read from the capability register | 16; 32 for the derivative | 16 | 32 |
-| Standard cells | about 50,000; derivative at most 96,000 | 34,700 synthesized, 48,395 placed | 51,842 synthesized, 72,389 placed |
+| Standard cells | about 50,000; derivative at most 96,000 | 34,700 synthesized, 48,395 placed | 51,842 synthesized, 73,007 placed |
 | Starting utilization over the L | 50% at RTL freeze | 49.96% | 49.81% |
-| Outline | fixed at RTL freeze | 52,670 um2, a locked goal | 59,311.73 um2, not yet a locked goal |
-| Power at the workload | (estimate) | 150.1 mW, 136.0 in the macros | 161.4 mW, 136.1 in the macros |
+| Outline | fixed at RTL freeze, a locked goal | 52,670 um2 | 59,311.73 um2 |
+| Line and branch coverage | >= 90% | 99.07%, 98.82% | 99.08%, 98.82% |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 93.3%, 80% | 90%, 75% |
+| Power at the workload | (estimate) | 150.1 mW, 136.0 in the macros | 161.6 mW, 136.1 in the macros |
+
+At a release the sign-off command does not count the derivative's extra
+bench, so its mutant share is that of the locked testbench alone. With the
+extra bench it is 93.3% and 80%.
+
+The derivative's setup slack fell from +69.2 ps in release 1.0's flow to
++39.2 ps with the new tree. The clock is not the cause. The timing repair
+now leaves a chain of nine full adders of the synthesized netlist on a
+multiplier's product adder (bit 27 of multiplier 9), whose data path takes
+1,155 ps, where the earlier layout had rebuilt those cells. Its SLVT share
+rose with it, from 6.86% to 10.73%.
 
 The macros' internal clock latency is zero in the kit's views, so skew and
 insertion count none. The macro power holds both the macros' own Liberty
@@ -74,12 +121,51 @@ busy the machine is (run rtl-reach-1):
 - Released tile: 21,449 to 21,713 of 22,056 compare points proved. The other
   343 to 607, in the multiplier array and, on a loaded machine, also in the
   product tree and the slot map, rest on 64 random runs of 20,000 cycles.
-  Runs signoff-5 and signoff-6 proved all but 343.
+  Runs signoff-5 to signoff-8 proved all but 343.
 - Derivative: the doubled arrays and trees need about nine minutes in that
   pass, so its configuration gives the tools ten times their default time.
-  Runs m32-signoff-1 and signoff-6 proved all but 645 of 26,805 points: 636 in the
-  multiplier arrays, 7 in the slot adds and 2 in path X's product tree rest
-  on random cycles. At the default time limit 1,975 were left.
+  Run signoff-8 proved all but 647 of 26,805 points, which rest on
+  random cycles, mostly in the multiplier arrays and the slot adds (645 in
+  run signoff-6). At the default time limit 1,975 were left.
+
+### What stays open
+
+On the derivative:
+
+- The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
+  the nearest VSS bump of the assumed 40 um lattice. The grid over the corner
+  was checked from the placed design's power before routing (2.14% on VSS,
+  run m32-drop-1), with the router's own drop solver set aside because it
+  disagreed with OpenROAD's.
+- Four mutants that the locked testbench misses on the derivative alone
+  survive: the pass end by one edge, the clock enable of the lowest slot,
+  and the test and force pins of two clock gates. The directed bench
+  (`tb/soapberry_tc_directed_tb.sv`) catches the first two, but the sign-off
+  command does not count an extra bench at a release, and the other two
+  show only when a clock gate's test pins act, which functional runs hold
+  off.
+- The setup slack is 30 ps lower than before the tree change, for the
+  repair reason above.
+
+On both designs:
+
+- The timing models of the hand-off views keep their clock-to-output arcs 0.8
+  to 2.9 ps optimistic against flat timing (released tile), from the output
+  buffers, whose delay cannot carry the derate into the model. The hand-off
+  check holds every port arc to flat timing within 5 ps.
+- Power and the drop count the macros twice, as above, and rest on
+  typical-only macro views.
+- The RTL comparison rests some compare points on random cycles, as above.
+- DRC runs on a sample of the die's windows. ASAP7 has no antenna rules and
+  no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
+  the macros are black boxes.
+- In the shift mode the reset pins reach the flip-flops past their
+  synchronizers through the test-mode bypass. The crossing is listed with its
+  reason and is not verified by the sign-off command.
+- Six mutants survive on the released tile's current draw (seven on its
+  original draw, run mutants-1).
+- The ring scan chain has 46 flip-flops against 401 (released tile) or 500
+  (derivative) in each core chain, since the ring domain has no more.
 
 ## Release 1.0
 
@@ -123,52 +209,12 @@ interface specification describe it, and its records are:
 | m32-outline-1 | RTL freeze and outline: side 243.54 um, die 59,311.73 um2 |
 | m32-signoff-1 | first whole sign-off and the project's own five steps |
 | m32-drop-1 | drop of the placed design before routing: VDD 2.13%, VSS 2.53% (2.14% over the corner) |
-| signoff-6 | `make signoff` of both designs from a clean checkout |
-
-What stays open on the derivative:
-
-- Gate-level simulation in the sign-off command fails from one of its three
-  random starts, because the locked testbench takes a result beat at the
-  first core edge, before the reset can have acted. The item is listed in
-  `tb/pending`, so the command ends SIGNOFF OPEN and the derivative is not
-  signed off. Every run passes from the other random starts and from all
-  ones, and on the RTL.
-- Its outline, 59,311.73 um2, is not yet a goal of its locked limits.
-- Its hand-off views carry the same macro name as the released tile's,
-  `soapberry_tc`, and differ only by their folder (`build/m32/handoff`).
-  An SM that places both tiles must rename one.
-- The insertion delay is 4.2 ps under its limit.
-- The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
-  the nearest VSS bump of the assumed 40 um lattice. The grid over the corner
-  was checked from the placed design's power before routing (2.14% on VSS,
-  run m32-drop-1), with the router's own drop solver set aside because it
-  disagreed with OpenROAD's.
-- Four new mutants survived the locked testbench (pass end by one edge, the
-  clock enable of the lowest slot, and the test and force pins of two clock
-  gates): 90% caught over all modules and 75% in control. A directed bench
-  (`tb/soapberry_tc_directed_tb.sv`), listed as the derivative's extra
-  bench, catches the first two, which gives 93.3% and 80%, but the sign-off
-  command does not count an extra bench in a release run.
-
-## Open on both designs
-
-- The timing models of the hand-off views keep their clock-to-output arcs 0.8
-  to 2.9 ps optimistic against flat timing (released tile), from the output
-  buffers, whose delay cannot carry the derate into the model. The hand-off
-  check holds every port arc to flat timing within 5 ps.
-- Power and the drop count the macros twice, as above, and rest on
-  typical-only macro views.
-- The RTL comparison rests some compare points on random cycles, as above.
-- DRC runs on a sample of the die's windows. ASAP7 has no antenna rules and
-  no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
-  the macros are black boxes.
-- In the shift mode the reset pins reach the flip-flops past their
-  synchronizers through the test-mode bypass. The crossing is listed with its
-  reason and is not verified by the sign-off command.
-- Seven mutants survive on the released tile's original draw (run
-  mutants-1), six on its current one.
-- The ring scan chain has 46 flip-flops against 401 (released tile) or 500
-  (derivative) in each core chain, since the ring domain has no more.
+| signoff-6 | `make signoff` of both designs from a clean checkout, open on the derivative's gate-level simulation |
+| bench-arm-1 | the testbench's port transfers wait for the core reset; gate-level simulation passes on both designs |
+| m32-handoff-1 | the derivative's hand-off views under its own name |
+| m32-tree-1 | clock tree: insertion delay from 345.8 to 329.7 ps |
+| signoff-7 | both designs at the release bars before the tree change |
+| signoff-8 | the derivative's record run after the tree change, then release 1.1 |
 
 ## Status
 
@@ -177,16 +223,12 @@ Closed:
 - The RTL of both designs, the reference model, the self-checking testbench
   of 12 runs and the unit benches, which run the step datapath at 16 and 32
   multipliers.
-- For the released tile: synthesis, floorplan, 17 scan chains, clock tree,
-  routing, the routed hold repair, fill and GDS, the hand-off views and the
-  project's own checks, signed off in release 1.0.
-- For the derivative: synthesis, placed trial, RTL freeze and outline,
-  floorplan, 17 scan chains, clock tree, routing with no overflow and no
-  violation, fill, GDS, the hand-off views and the project's own five checks,
-  all passing in runs m32-signoff-1 and signoff-6. Every sign-off check but
-  the gate-level simulation passes.
+- Both designs from synthesis through floorplan, 17 scan chains, clock tree,
+  routing, the routed hold repair, fill and GDS to the hand-off views under
+  each design's name, with the project's own checks, signed off in release
+  1.1 (run signoff-8). The released tile's layout is release 1.0's.
 
-Open: the items listed above.
+Open: the items listed under release 1.1, each with its reason.
 
 ## Building and testing
 
@@ -223,7 +265,7 @@ runs the sign-off command and the project's own checks on it, and
 `signoff: N of 12 steps failed`. It builds the two layouts side by side and
 runs the two sign-off commands one after the other, since each can take
 about 20 GB, with each design's own checks beside the next command. It took
-51 minutes in run signoff-6. A command step passes only at SIGNOFF PASS. The derivative's description repeats the
+45 minutes in run signoff-8. A command step passes only at SIGNOFF PASS. The derivative's description repeats the
 files, bench and model of `design.json`, so edit both, and `make check-designs`
 compares them.
 
