@@ -11,8 +11,13 @@ SHELL := /bin/bash
 TOP := soapberry_tc
 DESIGNS := soapberry_tc soapberry_tc_m32
 DESIGN ?= soapberry_tc
-ifeq ($(filter $(DESIGN),$(DESIGNS)),)
-$(error DESIGN=$(DESIGN) is none of $(DESIGNS))
+
+# ECO 1 on each released design
+# An ECO design is its base design's routed layout with the change of
+# eco/eco1 made in place. Its RTL and bench are the patched copy.
+ECO_DESIGNS := $(addsuffix _eco1,$(DESIGNS))
+ifeq ($(filter $(DESIGN),$(DESIGNS) $(ECO_DESIGNS)),)
+$(error DESIGN=$(DESIGN) is none of $(DESIGNS) $(ECO_DESIGNS))
 endif
 
 # Settings of each design
@@ -28,6 +33,15 @@ design_pictures.soapberry_tc := layout
 design_pictures.soapberry_tc_m32 := layout_m32
 design_macros.soapberry_tc := 24
 design_macros.soapberry_tc_m32 := 24
+design_build.soapberry_tc_eco1 := build/eco1
+design_build.soapberry_tc_m32_eco1 := build/m32/eco1
+design_json.soapberry_tc_eco1 := design_eco1.json
+design_json.soapberry_tc_m32_eco1 := design_m32_eco1.json
+design_pictures.soapberry_tc_eco1 := layout_eco1
+design_pictures.soapberry_tc_m32_eco1 := layout_m32_eco1
+$(foreach design,$(DESIGNS),$(eval design_base.$(design)_eco1 := $(design)))
+$(foreach design,$(DESIGNS),$(foreach setting,flow power macros,\
+    $(eval design_$(setting).$(design)_eco1 := $(design_$(setting).$(design)))))
 
 BUILD := $(design_build.$(DESIGN))
 DESIGN_JSON := $(design_json.$(DESIGN))
@@ -35,6 +49,14 @@ FLOW_CONFIG := $(design_flow.$(DESIGN))
 POWER_SOURCES := $(design_power.$(DESIGN))
 MACROS := $(design_macros.$(DESIGN))
 PICTURES := $(design_pictures.$(DESIGN))
+ECO_BASE := $(design_base.$(DESIGN))
+
+# The flow files an ECO design's results under its base design's nickname
+# and writes its views under the base design's name.
+ifneq ($(ECO_BASE),)
+PNR_NICKNAME := $(ECO_BASE)
+HANDOFF_NAME := $(ECO_BASE)
+endif
 
 # Read the files and defines of the design description
 # MULTS follows the define SOAPBERRY_TC_MULTS and is 16 without it. Both can
@@ -51,6 +73,33 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: FORCE
 FORCE:
+
+# Patched copy of the RTL and benches
+# The frozen RTL and benches stay as released. The ECO's changes are patches
+# in eco/eco1, which are applied without fuzz to a copy of rtl/ and tb/.
+ECO_SOURCE := build/eco1/src
+ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/*.f tb/unit/*)) $(ECO_PATCHES)
+ECO_SOURCE_FILES := $(filter $(ECO_SOURCE)/%,$(RTL_FILES))
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	$(call renew_hash,$(call input_hash,$(ECO_SOURCE_INPUTS),$(ECO_PATCHES)))
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
+	@rm -f $@
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	cp -r rtl tb $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-source: applying $$patch"; \
+	    patch -d $(ECO_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(ECO_SOURCE_FILES): $(ECO_SOURCE)/applied ;
 
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -70,7 +119,7 @@ check-designs:
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
 # routed layout. The bench fails by itself on the latency and overhead limits.
-signoff-function:
+signoff-function: $(if $(ECO_BASE),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
