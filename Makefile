@@ -69,7 +69,8 @@ RTL_DEFINES := $(shell python3 -c 'import json, sys; \
 MULTS := $(or $(patsubst SOAPBERRY_TC_MULTS=%,%,$(filter SOAPBERRY_TC_MULTS=%,$(RTL_DEFINES))),16)
 FLOW_HOME ?= /opt/orfs/flow
 
-include $(sort $(wildcard tools/*.mk))
+# The ECO's rules use the flow's and synthesis's settings, so they come last
+include $(filter-out tools/eco.mk,$(sort $(wildcard tools/*.mk))) tools/eco.mk
 
 .PHONY: FORCE
 FORCE:
@@ -101,6 +102,8 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
 
 $(ECO_SOURCE_FILES): $(ECO_SOURCE)/applied ;
 
+$(SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE_FILES)
+
 # Sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
@@ -126,13 +129,13 @@ signoff-function: $(if $(ECO_BASE),eco-source)
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Whole sign-off of both designs, side by side
+# Whole sign-off of both designs and their ECOs
 signoff:
-	scripts/signoff_designs.sh $(DESIGNS)
+	scripts/signoff_designs.sh $(DESIGNS) $(ECO_DESIGNS)
 
 # Layout of one design for its sign-off
 signoff-layout:
-	$(MAKE) --no-print-directory pnr
+	$(MAKE) --no-print-directory $(if $(ECO_BASE),eco,pnr)
 	python3 scripts/power_sources.py --def $(BUILD)/pnr/final.def --out $(BUILD)/power_sources.toml
 	cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
 	    { echo "$(POWER_SOURCES) differs from the routed grid; copy $(BUILD)/power_sources.toml over it"; exit 1; }
@@ -152,7 +155,7 @@ signoff-command:
 # sign-off extraction only.
 signoff-checks:
 	@failed=0; \
-	for check in check-scan check-reset-x check-clocks check-floorplan handoff; do \
+	for check in check-scan check-reset-x check-clocks $(if $(ECO_BASE),eco-check-floorplan,check-floorplan) handoff; do \
 	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-checks: $(DESIGN): $$failed of 5 checks failed"; \

@@ -27,6 +27,9 @@ PIN_GROUPS = [
     ("north", re.compile(r"^(test_mode|scan_en|scan_in.*|scan_out.*)$")),
 ]
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
+# Fill and decap cells go in after routing. They are left out, so that a
+# routed layout reads as its placement did.
+FILL = re.compile(r"^(FILLER|DECAP)")
 # Both macros' LEFs put their pin centres 60 nm above a multiple of the M4 pitch.
 PIN_OFFSET_DBU = 60
 
@@ -340,7 +343,7 @@ def cell_boxes(layout, masters):
         box = box_of(component, master)
         if master.kind.startswith("BLOCK"):
             macros.append((component, box))
-        elif master.kind.startswith("CORE"):
+        elif master.kind.startswith("CORE") and not FILL.match(component.master):
             cells.append((component, box))
     return cells, macros, unknown
 

@@ -19,12 +19,22 @@ run() {
 }
 
 # Build the layouts side by side
+# An ECO design starts from its base design's routed layout, so the ECOs
+# (named *_eco*) wait until the base layouts are built.
 for design in $designs; do
     : > "build/logs/signoff_$design.log"
     rm -f "build/logs/signoff_$design.layout" "build/logs/signoff_$design.command"
-    ( run "$design" signoff-layout; echo $? > "build/logs/signoff_$design.layout" ) &
 done
-wait
+for wave in base eco; do
+    for design in $designs; do
+        case "$design" in
+            *_eco*) [ "$wave" = eco ] || continue ;;
+            *) [ "$wave" = base ] || continue ;;
+        esac
+        ( run "$design" signoff-layout; echo $? > "build/logs/signoff_$design.layout" ) &
+    done
+    wait
+done
 
 # Sign off one design at a time, each beside the own checks of the one before
 # The sign-off command holds back its tools until their estimated memory fits

@@ -4,6 +4,33 @@ include = ["signoff/soapberry_tc_eco1.limits.toml", "signoff/power_sources.toml"
 design = "design_eco1.json"
 patience = 3
 
+# The frozen routed layout that the ECO starts from
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The frozen cones' gates that only the changed registers read, removed as dead
+except = ["rebuffer11801", "u_ring._138_", "u_ring._139_", "u_sequencer._299_"]
+reason = "each is a gate of the frozen fan-in cone of u_sequencer.error or u_ring.low_nibble[0] that nothing else reads; the ECO moves the new cones in and removes these as dead (run eco1-tile-1)"
+
+# The ECO's own targets
+# The patch adds 13 cells and leaves 4 dead (run eco1-tile-1). It changes the
+# pins of 38 nets, and the router may move a few neighbours.
+[[goal]]
+figure = "cells_added"
+max = 13
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 [files]
 synth = "build/eco1/synth/soapberry_tc.v"
 def = "build/eco1/pnr/final.def"

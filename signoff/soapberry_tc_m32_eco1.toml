@@ -7,6 +7,33 @@ design = "design_m32_eco1.json"
 # the derivative's tools get ten times their default time.
 patience = 10
 
+# The frozen routed layout that the ECO starts from
+[frozen]
+start = "build/m32/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The frozen cones' gates that only the changed registers read, removed as dead
+except = ["u_ring._140_", "u_ring._141_", "u_sequencer._256_"]
+reason = "each is a gate of the frozen fan-in cone of u_sequencer.error or u_ring.low_nibble[0] that nothing else reads; the ECO moves the new cones in and removes these as dead (run eco1-m32-1)"
+
+# The ECO's own targets
+# The patch adds 11 cells and leaves 3 dead (run eco1-m32-1). It changes the
+# pins of 38 nets, and the router may move a few neighbours.
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
 [files]
 synth = "build/m32/eco1/synth/soapberry_tc.v"
 def = "build/m32/eco1/pnr/final.def"
