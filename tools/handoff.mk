@@ -31,7 +31,8 @@ HANDOFF_LAYOUT = $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(
 HANDOFF_INPUTS = $(HANDOFF_LAYOUT) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
 	$(HANDOFF_CHECKS_DIR)/clock_report.json $(HANDOFF_CHECKS_DIR)/clock_report.log \
 	$(HANDOFF_ROOT)/flow/handoff.tcl $(HANDOFF_ROOT)/tools/handoff.mk $(sort $(wildcard $(HANDOFF_ROOT)/constraints/*)) \
-	$(HANDOFF_ROOT)/scripts/rename_gds.py $(HANDOFF_ROOT)/scripts/check_handoff_names.py
+	$(HANDOFF_ROOT)/scripts/rename_gds.py $(HANDOFF_ROOT)/scripts/check_handoff_names.py \
+	$(HANDOFF_ROOT)/scripts/check_handoff_paths.py
 HANDOFF_TOOL_VERSION := $(shell laypnr -version 2>/dev/null | tail -n 1) $(shell sta -version 2>/dev/null)
 
 HANDOFF_RUN = HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_SDC) \
@@ -112,7 +113,8 @@ handoff-view-%:
 
 # Read the views back
 # OpenROAD reads the abstract and OpenSTA each timing view, so that every view
-# passes a reader other than the one that wrote it.
+# passes a reader other than the one that wrote it. The views then go out to
+# other teams, so none may name a folder of the machine that wrote it.
 handoff-check:
 	$(HANDOFF_RUN) HANDOFF_VIEW=check openroad -no_init -no_splash -threads $(HANDOFF_THREADS) \
 	    -exit $(HANDOFF_ROOT)/flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/check.log | grep "^PASS\|^FAIL\|^handoff:\|rror"
@@ -126,5 +128,8 @@ handoff-check:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_handoff_names.py $(HANDOFF_NAME) $(HANDOFF_DIR) \
 	    > $(HANDOFF_WORK)/names.log 2>&1 || failed=$$((failed + 1)); \
 	cat $(HANDOFF_WORK)/names.log; \
-	echo "handoff-check: $$(( $(words $(HANDOFF_CORNERS)) + 1 - failed )) passed, $$failed failed"; \
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_handoff_paths.py $(HANDOFF_NAME) $(HANDOFF_DIR) \
+	    > $(HANDOFF_WORK)/paths.log 2>&1 || failed=$$((failed + 1)); \
+	cat $(HANDOFF_WORK)/paths.log; \
+	echo "handoff-check: $$(( $(words $(HANDOFF_CORNERS)) + 2 - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
