@@ -63,6 +63,22 @@ foreach key {def sdc} {
     }
 }
 
+# Name a file for the report
+# The report goes out with the hand-off views, so a file in the repository,
+# its build folder or the flow is named relative to that folder and no path
+# of the machine that ran it appears.
+proc report_path {path} {
+    global root flow_home
+    set parts [file split [file normalize $path]]
+    foreach {base name} [list $root {} $root/build build $flow_home {$FLOW_HOME}] {
+        set prefix [file split [file dirname [file normalize [file join $base x]]]]
+        if {[lrange $parts 0 [llength $prefix]-1] eq $prefix} {
+            return [file join {*}$name {*}[lrange $parts [llength $prefix] end]]
+        }
+    }
+    return $path
+}
+
 set passed 0
 set failed 0
 set figures [dict create]
@@ -88,7 +104,7 @@ suppress_message STA 1212
 # Read the kit and the layout
 set platform [dict get $options platform]
 set macro_names {fakeram_256x64 fakeregfile_128x64}
-puts "clock_report: reading the LEFs and the slow Liberty of $platform"
+puts "clock_report: reading the LEFs and the slow Liberty of [report_path $platform]"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -109,20 +125,20 @@ foreach macro $macro_names {
 
 puts "clock_report: design [dict get $options design]"
 figure design [dict get $options design]
-puts "clock_report: reading [dict get $options def]"
+puts "clock_report: reading [report_path [dict get $options def]]"
 read_def [dict get $options def]
-figure def [dict get $options def]
+figure def [report_path [dict get $options def]]
 
 # Read the functional constraints
-puts "clock_report: reading [dict get $options sdc]"
+puts "clock_report: reading [report_path [dict get $options sdc]]"
 read_sdc [dict get $options sdc]
-figure sdc [dict get $options sdc]
+figure sdc [report_path [dict get $options sdc]]
 
 # Annotate parasitics
 if {[dict get $options spef] ne ""} {
-    puts "clock_report: reading parasitics from [dict get $options spef]"
+    puts "clock_report: reading parasitics from [report_path [dict get $options spef]]"
     read_spef [dict get $options spef]
-    figure parasitics [dict get $options spef]
+    figure parasitics [report_path [dict get $options spef]]
 } else {
     puts "clock_report: no SPEF given, so parasitics are estimated from placement (clock wires on M5)"
     puts "clock_report: note: placement estimates of clock wires read below extracted ones, so the clock figures are optimistic"
@@ -432,7 +448,7 @@ lappend entries passed $passed failed $failed
 set stream [open $json w]
 puts $stream [json::write object {*}$entries]
 close $stream
-puts "clock_report: figures written to $json"
+puts "clock_report: figures written to [report_path $json]"
 
 puts "clock_report: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
