@@ -51,9 +51,16 @@ def main():
         sys.exit(f"rename_gds: {args.source} defines {args.old} {defined.get(old, 0)} times, expected once")
     if new != old and new in defined:
         sys.exit(f"rename_gds: {args.source} already holds a cell {args.new}")
-    open(args.target, "wb").write(output)
-    print(f"rename_gds: {args.old} renamed to {args.new} in {args.target}, "
-          f"{references} references, {len(defined)} cells")
+
+    # Copy a stream that keeps its name byte for byte
+    if new == old:
+        open(args.target, "wb").write(data)
+        print(f"rename_gds: {args.old} keeps its name, so {args.source} is copied unchanged to {args.target}, "
+              f"{len(defined)} cells")
+    else:
+        open(args.target, "wb").write(output)
+        print(f"rename_gds: {args.old} renamed to {args.new} in {args.target}, "
+              f"{references} references, {len(defined)} cells")
 
 
 if __name__ == "__main__":
