@@ -25,6 +25,10 @@ abstract, timing models, constraints and clock report are written under its
 name. Apart from the name, each view is the file that was signed off.
 ``make handoff`` fails when any view of a design carries another name.
 
+No view names a folder of the machine that wrote it. ``make handoff`` reads
+every string of the GDS and every line of the other views and fails on any
+absolute path, such as one that begins with ``/work/`` or ``/opt/``.
+
 Files
 -----
 
@@ -115,6 +119,15 @@ The clock report gives the arrival at each macro clock pin, the skew over
 flops and macro pins, the insertion delay, the share of hold buffers in the
 standard-cell area and the SLVT share. The figures are at the slow corner,
 midway between early and late arrival.
+
+The report names the files it read relative to the repository
+(``build/pnr/final.def``, ``constraints/soapberry_tc.func.sdc`` and the
+sign-off extraction under ``build/signoff``) and the kit relative to the
+flow (``$FLOW_HOME/platforms/asap7``). An older report names absolute
+paths and fails the hand-off. In that case you write it again from the
+sign-off extraction before ``make handoff``, as ``make signoff`` does::
+
+    make check-clocks CHECK_SPEF=build/signoff/soapberry_tc/parasitics/SS.spef
 
 Caveats
 -------
