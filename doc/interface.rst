@@ -21,6 +21,11 @@ pass overhead and step latency bound are the same on both. The hardened
 derivative and its hand-off views are named ``soapberry_tc_m32``, as the
 hand-off guide describes.
 
+Each tile comes in two revisions. Revision 0 is the layout of release 1.1.
+Revision 1 is the same layout changed by ECO 1, which adds the CLEAR command
+and the revision register. Everything else in this document holds for both
+revisions, and register 3 of the ring tells you which one a tile is.
+
 Every interface of the core clock is a valid/ready pair. A transfer takes
 place at a rising edge of ``core_clk`` at which both valid and ready are high.
 Once you raise a valid on the command or result side, hold it and its data
@@ -142,11 +147,18 @@ Bits         Field    Meaning
 31:28        opcode   0 = NOP, 1 = PASS, all others unknown
 1            HOLD     PASS: keep D in the accumulator after the pass
 0            ACC      PASS: start from the D held by the previous pass
+0            CLEAR    NOP on revision 1: clear the error bit
 27:2         (none)   ignored
 ============ ======== ====================================================
 
-A NOP leaves the queue with no other effect. An unknown opcode leaves the
-queue, does nothing, and sets the error bit of the status register.
+A NOP leaves the queue. On revision 1 a NOP with bit 0 = 1 is a CLEAR, which
+clears the error bit of the status register as it leaves the queue. Bits 27:1
+of a NOP are ignored, so a CLEAR may have them set, and a NOP with bit 0 = 0
+has no effect on either revision. On revision 0 a CLEAR is an ordinary NOP.
+Send NOPs with bit 0 = 0 unless you mean to clear, because on revision 1 such
+a NOP would wipe out the record of an earlier drop.
+
+An unknown opcode leaves the queue, does nothing, and sets the error bit.
 
 A PASS at the head of the queue starts when all of these hold:
 
@@ -160,6 +172,10 @@ A PASS with ACC = 1 that reaches the head of the queue when the accumulator
 does not hold a kept D (or will not, once the running pass ends) is dropped and
 sets the error bit. A PASS with ACC = 0 that finds a held D in the accumulator
 first drains it through the result port, then waits for its C.
+
+A command leaves the queue only from its head, and at most one leaves in a
+cycle. A PASS stays at the head until it starts or is dropped, and a NOP, a
+CLEAR or an unknown opcode behind it waits until then.
 
 A pass starts a step every ``64 / multipliers`` cycles and takes
 ``524,288 / multipliers`` cycles of steps (see the table of tiles above). The
@@ -241,17 +257,23 @@ changed as follows:
   dropped with its frame, whose other bytes leave as idle bytes, and one
   sampled at the third edge or later is taken.
 
-======== =========== ======== ======================================================
-Register Access      Reset    Content
-======== =========== ======== ======================================================
-0        read        16 or 32 capability: the number of slice multipliers
-1        read, write 0x01     mode: bit 0 = run (passes may start), bits 7:1 read 0
-2        read        0x00     status, below
-3        read        0x00     reserved: reads 0, writes are ignored
-======== =========== ======== ======================================================
+======== =========== ============ ======================================================
+Register Access      Reset        Content
+======== =========== ============ ======================================================
+0        read        16 or 32     capability: the number of slice multipliers
+1        read, write 0x01         mode: bit 0 = run (passes may start), bits 7:1 read 0
+2        read        0x00         status, below
+3        read        0x00 or 0x01 revision: 0x01 on revision 1, 0x00 on revision 0
+======== =========== ============ ======================================================
 
 Writes to registers 0, 2 and 3 are ignored, and the frame still leaves with
 done = 1.
+
+Register 3 is a constant of the ring node, so you can read it at any time,
+during a core reset too. Take the revision only from a read whose frame
+comes back whole, with done = 1 and both data bytes marked. A read that is
+cut short does not return its marked data bytes, and its data bits of zero
+would read as revision 0.
 
 ====== ===========================================================================
 Status Meaning
@@ -259,14 +281,29 @@ Status Meaning
 0      busy: a pass is running
 1      held: the accumulator holds a D kept by HOLD, and no pass is running
 2      queued: the command queue is not empty
-3      error: a command was dropped since the core reset (unknown opcode, or ACC
-       without a held D)
+3      error: a command was dropped (unknown opcode, or ACC without a held D)
+       since the core reset or the last CLEAR
 7:4    passes completed since the core reset, modulo 16
 ====== ===========================================================================
 
 The status register follows the core continuously, at most six ring cycles
-behind. Clearing run stops new passes from starting, and a running pass
-finishes. A change of run reaches the core within two ring cycles.
+behind. The fields of a status word are sampled together, so a word that
+reads queued = 0 includes the outcome of every command that the tile took
+before it was sampled. Clearing run stops new passes from starting, and a
+running pass finishes. A change of run reaches the core within two ring
+cycles.
+
+A ring reset leaves the error bit as it is, and a core reset clears it (see
+Resets). Otherwise the bit changes only as a command leaves the head of the
+queue. A dropped command sets it, and on revision 1 a CLEAR clears it.
+Commands leave one at a time in the order in which they were taken, so the bit
+follows command order. A command dropped before a CLEAR is cleared by it, and
+one dropped after the CLEAR sets the bit again, even when the two commands are
+taken back to back. A CLEAR therefore shows on the ring within six ring cycles
+of leaving the queue, and a drop that a CLEAR follows within that time may
+never show at all. Apart from its time in the queue, a CLEAR changes nothing
+but the error bit. A running pass, its results, a held D and the pass count
+are the same as without it.
 
 Resets
 ------
@@ -290,14 +327,21 @@ to the core again when the core leaves reset, so the core's copy of run is 1
 during the reset and for up to ten ring cycles after ``core_rst_n`` rises,
 before it returns to the ring's value. No pass can start in that time, because
 a pass needs 768 fill beats. The status register reads ``0x00`` from about
-three ring cycles after ``core_rst_n`` falls until the core has left reset and
-a new status word has crossed.
+three ring cycles after ``core_rst_n`` falls until the first status word after
+the reset has crossed, which happens within ten ring cycles after
+``core_rst_n`` rises. The six-cycle bound on the status holds from then on.
 
 A ring reset sets the mode register to ``0x01`` and drops ring frames as
 described above. From the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls, ``ring_out`` is ``0x00`` until the reset ends. The core
 keeps running, and a running pass, drain or fill is not disturbed. The core's
 copy of the mode word returns to run = 1 for the time of the ring reset.
+
+The core keeps its status, but the status crossing is reset with the ring and
+must send a new word. A status read whose start byte
+is taken at the third, fourth or fifth rising edge of ``ring_clk`` after
+``ring_rst_n`` rises returns ``0x00``, and one taken at the sixth edge or later
+returns the core's status.
 
 Test mode
 ---------
