@@ -244,7 +244,8 @@ the elaboration check on ``MULTS`` (commit 7199189), which leaves the netlist
 at 16 byte for byte the same (run mults-1). The derivative's two product paths
 (commit 2e657a9, see Derivative soapberry_tc_m32) leave it the same as well.
 The outline is sized from the scan-inserted netlist of this RTL (see
-Floorplan).
+Floorplan). ECO 1 changes the function after release 1.1 by a patch on a copy
+of the RTL, and leaves the frozen RTL as it is (see ECO 1).
 
 Floorplan
 ---------
@@ -595,3 +596,111 @@ pass            16,384 cycles of steps; at most 320 cycles of overhead per
                 pass
 other items     as for the released tile
 =============== ==========================================================
+
+ECO 1
+-----
+
+ECO 1 makes revision 1 of both tiles, ``soapberry_tc`` and
+``soapberry_tc_m32``. The SM's dispatch must be able to clear the status
+error bit without a core reset, because a core reset also discards a D kept
+by HOLD between chained passes. Its driver must also tell a tile that has
+the clear from one that does not, which it does by reading register 3.
+
+============================== =========================== ================================
+Item                           Release 1.1 (revision 0)    After ECO 1 (revision 1)
+============================== =========================== ================================
+NOP with bit 0 = 1 (CLEAR)     leaves the queue, no effect leaves the queue and clears the
+                                                           status error bit
+NOP with bit 0 = 0             no effect                   no effect, whatever other bits
+                                                           are set
+ring register 3                reserved, reads 0x00        revision, reads 0x01, writes
+                                                           still ignored
+============================== =========================== ================================
+
+The interface specification gives the rules of the error bit and of
+register 3 for both revisions. No flop, pin or clock is added.
+
+RTL change
+~~~~~~~~~~
+
+The frozen RTL, scripts, benches and release 1.1 layouts stay as they are
+and still build. The directory ``eco/eco1`` holds the change as patches, one
+for the RTL and one for the testbench. ``make eco-source`` applies them
+without fuzz to a copy under ``build/eco1/src``, and the ECO designs'
+descriptions read that copy.
+
+In the sequencer, a CLEAR is a NOP at the head of the queue with bit 0 set.
+The sequencer decides every drop (an unknown opcode, or an ACC pass without
+a held D) and every CLEAR while the command is at the head of the queue,
+and at most one command leaves the queue in a cycle. A set and a clear of
+the error bit can therefore never fall in the same cycle, and the bit
+follows command order. The ring returns the constant 0x01 for register 3
+where it returned 0x00.
+
+Two registers change their next-state logic, one in each clock domain:
+
+============================= ========== =========================================
+Register                      Clock      Change
+============================= ========== =========================================
+``u_sequencer.error``         core       cleared by a CLEAR at the head
+``u_ring.low_nibble[0]``      ring       bit 0 of a register 3 read is 1
+============================= ========== =========================================
+
+Register 3's high nibble is 0 on both revisions and reaches the ring straight
+from the read select, so on the ring side only bit 0 of the held low nibble
+changes.
+
+Layout change
+~~~~~~~~~~~~~
+
+The change is made as a functional ECO on each tile's routed database of
+release 1.1, not by a new run of the flow. Every cell outside the two cones
+keeps its place, only the nets that the change needs are rerouted, and the
+outline, pins, power grid, clock trees and scan chains stay as signed off.
+``make eco`` and ``make DESIGN=soapberry_tc_m32 eco`` run the same steps on
+the two tiles:
+
+#. Synthesize the patched copy with the frozen synthesis script.
+#. Find the fan-in cones of the two changed registers by register name in
+   the new netlist, and move them into the routed database.
+#. Place only the new cells, with every other cell locked.
+#. Remove the gates that no longer drive anything.
+#. Repair hold on the touched paths only.
+#. Route incrementally and fill.
+#. Write the GDS and the hand-off views, under each tile's own name.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench patch adds five runs to the copy of the top-level testbench,
+and the released runs are kept:
+
+=================== ==========================================================
+Run                 Content
+=================== ==========================================================
+``clear``           a CLEAR after an unknown opcode, after a dropped ACC pass,
+                    with no error pending and with other bits set, and a NOP
+                    with bit 0 low
+``clear_order``     a PASS with ACC = 1 and no held D, then a CLEAR, back to
+                    back, ends with error 0. A CLEAR, then an unknown opcode,
+                    back to back, ends with error 1.
+``clear_reset``     a CLEAR in the first cycle after the core reset ends, and
+                    a ring reset that leaves the error bit set
+``clear_pass``      a CLEAR while a pass runs leaves the pass, its results
+                    and the pass count unchanged
+``revision``        reads and writes of register 3, including a read cut short
+=================== ==========================================================
+
+The design review lists the hazards of the change, cases 25 to 33, with the
+run that covers each.
+
+Sign-off
+~~~~~~~~
+
+The ECO is signed off under its own configurations, ``soapberry_tc_eco1``
+and ``soapberry_tc_m32_eco1``. Each takes its base design's limits
+unchanged and reads the patched copy, so the equivalence checks compare the
+changed layout with the resynthesized netlist and with the patched RTL. A
+frozen comparison against release 1.1's routed database adds the ECO's own
+goals on the cells added and removed, allows no unchanged cell to move, and
+bounds the number of nets rerouted.
