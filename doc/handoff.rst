@@ -2,20 +2,24 @@ Hand-off views
 ==============
 
 Soapberry-TC reaches you as a hardened block in one of two designs, each
-with its layout, its scan-inserted netlist, its parasitics and an abstract
-for timing and placement at the SM level:
+in two revisions, with its layout, its scan-inserted netlist, its parasitics
+and an abstract for timing and placement at the SM level:
 
-====================== ============ ========== =================================================
-Design                 Multipliers  Square     Written by
-====================== ============ ========== =================================================
-``soapberry_tc``       16           229.5 um   ``make handoff`` into ``build/handoff``
-``soapberry_tc_m32``   32           243.54 um  ``make DESIGN=soapberry_tc_m32 handoff`` into
-                                               ``build/m32/handoff``
-====================== ============ ========== =================================================
+====================== ======== ============ ========== =================================================
+Design                 Revision Multipliers  Square     Written by
+====================== ======== ============ ========== =================================================
+``soapberry_tc``       0        16           229.5 um   ``make handoff`` into ``build/handoff``
+``soapberry_tc``       1        16           229.5 um   ``make eco`` into ``build/eco1/handoff``
+``soapberry_tc_m32``   0        32           243.54 um  ``make DESIGN=soapberry_tc_m32 handoff`` into
+                                                        ``build/m32/handoff``
+``soapberry_tc_m32``   1        32           243.54 um  ``make DESIGN=soapberry_tc_m32 eco`` into
+                                                        ``build/m32/eco1/handoff``
+====================== ======== ============ ========== =================================================
 
-Every file is written from the signed-off layout, and ``make signoff``
-writes both sets. The outline, the pins and the port budgets are described
-in the integration notes. The two designs have the same ports.
+Every file is written from the signed-off layout. ``make signoff`` writes
+both sets of revision 0, which is release 1.1. The outline, the pins and the
+port budgets are described in the integration notes. The two designs have
+the same ports.
 
 Each design is known by its own name in every view, so that an SM can
 instantiate either one and a library can hold both. Both are laid out from
@@ -24,6 +28,29 @@ netlist module and SPEF design are renamed as the views are written, and its
 abstract, timing models, constraints and clock report are written under its
 name. Apart from the name, each view is the file that was signed off.
 ``make handoff`` fails when any view of a design carries another name.
+
+Revisions
+---------
+
+Revision 1 is the layout of revision 0 changed in place by ECO 1, which adds
+the CLEAR command and the revision register that the interface specification
+describes. The two ``eco`` targets make the change on the routed layout of
+release 1.1 and write the views of revision 1, whose layouts are signed off
+under the ECO's own sign-off configurations, ``soapberry_tc_eco1`` and
+``soapberry_tc_m32_eco1``.
+
+The ECO adds no port, pin or clock and keeps the outline, so you can swap
+one revision for the other without changing the SM's netlist or floorplan.
+Every view of revision 1 keeps its tile's name (``soapberry_tc`` or
+``soapberry_tc_m32``), so the files of the two revisions have the same names
+and the same cell, module and library names inside. Keep each revision in a
+library of its own, and take only one of them into a build.
+
+A tile tells you its revision through register 3 of the ring, which reads
+the revision number, taken from a frame that comes back whole as the
+interface specification describes. Your driver must read it before it relies
+on CLEAR, because a revision 0 tile takes a CLEAR as a NOP, and its error bit
+can then only be cleared by a core reset.
 
 Files
 -----
