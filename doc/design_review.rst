@@ -5,9 +5,12 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. Each fault below was shown with a concrete failing
 case, and each is fixed in the plan and in the interface specification. No
 requirement was eased. The last column names the test or run that covers the
-case. A second review of the plan and requirements added cases 14 to 16, and a
-review of the signed-off design added cases 17 to 21, and the review of the
-32-multiplier derivative added cases 22 to 24.
+case. A second review of the plan and requirements added cases 14 to 16, a
+review of the signed-off design cases 17 to 21, and the review of the
+32-multiplier derivative cases 22 to 24. Cases 25 to 33 are the hazards of
+ECO 1, worked through against the RTL and its patch. Each of these is fixed in
+the patch or in the interface specification, and the runs named for them are
+those of the patched testbench.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +239,100 @@ review of the signed-off design added cases 17 to 21, and the review of the
        strip stays where it was.
      - Run m32-trial-1 (density by region and the congestion map at
        placement), and the floorplan check of every derivative build.
+   * - 25
+     - A drop and a CLEAR taken back to back must act in command order. A PASS
+       with ACC = 1 and no held D followed by a CLEAR must end with error = 0,
+       and a CLEAR followed by an unknown opcode with error = 1. An ACC drop
+       decided after its PASS has left the queue, or a clear that wins over a
+       set in the same cycle, ends the first pair with 1 or the second with 0.
+     - high
+     - The sequencer decides every drop (unknown opcode, ACC pass without a
+       held D) and every CLEAR while the command is at the head of the queue,
+       and at most one command leaves the queue in a cycle, so a set and a
+       clear never fall in the same cycle.
+     - Run ``clear_order``, both pairs.
+   * - 26
+     - A CLEAR carries bit 0, which is ACC in a PASS. A term of the pass
+       decision that read bit 0 without the PASS opcode would take a CLEAR at
+       the head during a pass for an ACC pass. It would be dropped and set
+       the error bit when the running pass has no HOLD, or wait at the head
+       for the held D when it has one.
+     - high
+     - The CLEAR term needs the NOP opcode, and every ACC term (drop, start,
+       drain of a held D) needs the PASS opcode. A CLEAR leaves the queue in
+       the cycle it reaches the head and touches no pass state. A CLEAR
+       behind a PASS that waits at the head waits with it.
+     - Run ``clear_pass`` (pass, results and pass count unchanged). No run
+       yet holds a CLEAR behind a PASS that waits at the head.
+   * - 27
+     - A CLEAR or a drop in the first cycle after the core reset ends is
+       carried out at once, but the status crossing stays in reset for the
+       12-cycle stretch and its synchronizers. The ring shows the result only
+       when the first status word after the reset has crossed, about eight
+       ring cycles after ``core_rst_n`` rises and about seven after the
+       command left the queue. A driver that reads status once at the
+       six-cycle bound reads ``0x00`` and misses a drop.
+     - medium
+     - The interface specification states that status reads ``0x00`` until
+       the first status word after a core reset has crossed, within ten ring
+       cycles after ``core_rst_n`` rises, and that the six-cycle bound holds
+       from then on. The command itself waits for ``cmd_ready`` as in case 7.
+     - Run ``clear_reset``, with a CLEAR in the first cycle after the core
+       reset ends.
+   * - 28
+     - A ring reset leaves the error bit set in the core, but it resets the
+       status crossing with the ring. A status read whose start byte is taken
+       at the third to fifth ring edge after ``ring_rst_n`` rises returns
+       ``0x00``, so a driver would take the error as gone and skip its CLEAR.
+     - medium
+     - Only the core reset clears the error bit. The interface specification
+       gives the edges at which status reads ``0x00`` after a ring reset.
+     - Run ``clear_reset``, with a ring reset while the error bit is set.
+   * - 29
+     - A CLEAR matched on the whole word (``0x00000001``) misses a CLEAR sent
+       with HOLD or reserved bits set, which the command table calls ignored
+       for a NOP.
+     - low
+     - A CLEAR is opcode 0 with bit 0 = 1, whatever bits 27:1 hold. The
+       command port keeps only the opcode and bits 1:0, and the CLEAR term
+       reads the NOP opcode and bit 0 alone.
+     - Run ``clear``, with a CLEAR that has other bits set.
+   * - 30
+     - On revision 0 the low bits of a NOP are ignored, so a driver may send
+       NOPs with bit 0 set, as padding for instance. On revision 1 each such
+       NOP clears the error bit, and a drop ahead of it is lost. A decode on
+       any low bit would also let a NOP with only HOLD set clear.
+     - medium
+     - Only bit 0 of a NOP selects CLEAR. The interface specification tells
+       you to send other NOPs with bit 0 = 0.
+     - Run ``clear``, with a NOP that has bit 0 low and other bits set.
+   * - 31
+     - Status trails the core by up to six ring cycles, so a driver that reads
+       status right after it sends a CLEAR can still read error = 1. A drop
+       that a CLEAR follows within that time may never show on the ring.
+     - medium
+     - The interface specification gives the six-cycle bound once, and states
+       that a status word with queued = 0 includes every command taken before
+       it was sampled, so a driver reads status until queued is 0.
+     - Runs ``clear`` and ``clear_order``, which read status on the ring
+       after each CLEAR.
+   * - 32
+     - A read of register 3 cut short by a ring reset does not return its
+       marked data bytes. A driver that reads the data bits without the marks
+       takes a revision 1 tile for revision 0 and falls back to a core reset,
+       which discards a held D.
+     - medium
+     - The revision is taken only from a frame that comes back whole (done =
+       1, both data bytes marked). Register 3 is a constant of the ring node,
+       so the next whole read returns ``0x01``.
+     - Run ``revision``, with a read cut short followed by whole reads.
+   * - 33
+     - A revision 0 tile takes a CLEAR as a NOP, so its error bit stays set,
+       and a driver that cannot tell the revisions apart reads that as a new
+       drop.
+     - medium
+     - Register 3 reads the revision (``0x01`` on revision 1, ``0x00`` on
+       revision 0), and writes to it are ignored. A driver reads it once
+       before it relies on CLEAR.
+     - Run ``revision`` on revision 1, and the released testbench's run
+       ``ring``, which reads ``0x00`` from register 3 of revision 0.
