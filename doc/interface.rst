@@ -327,21 +327,18 @@ to the core again when the core leaves reset, so the core's copy of run is 1
 during the reset and for up to ten ring cycles after ``core_rst_n`` rises,
 before it returns to the ring's value. No pass can start in that time, because
 a pass needs 768 fill beats. The status register reads ``0x00`` from about
-three ring cycles after ``core_rst_n`` falls until the first status word after
-the reset has crossed, which happens within ten ring cycles after
-``core_rst_n`` rises. The six-cycle bound on the status holds from then on.
+three ring cycles after ``core_rst_n`` falls until the core has left reset and
+a new status word has crossed.
 
 A ring reset sets the mode register to ``0x01`` and drops ring frames as
 described above. From the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls, ``ring_out`` is ``0x00`` until the reset ends. The core
 keeps running, and a running pass, drain or fill is not disturbed. The core's
 copy of the mode word returns to run = 1 for the time of the ring reset.
-
-The core keeps its status, but the status crossing is reset with the ring and
-must send a new word. A status read whose start byte
-is taken at the third, fourth or fifth rising edge of ``ring_clk`` after
-``ring_rst_n`` rises returns ``0x00``, and one taken at the sixth edge or later
-returns the core's status.
+The core keeps its status, error bit included, but the status crossing is
+reset with the ring, so a status read right after a ring reset can return
+``0x00`` until the next status word has crossed. Read it again before you act
+on it.
 
 Test mode
 ---------
