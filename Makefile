@@ -113,11 +113,14 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: check-designs signoff-function signoff-early signoff signoff-layout signoff-command signoff-checks signoff-design ci
 
 # Compare the design descriptions
+# An ECO design's description must be its base's with the RTL and bench
+# read from the patched copy.
 # The derivative's description repeats the files, bench and model of the
 # released one, so any edit of design.json has to reach it too.
 check-designs:
 	python3 scripts/check_designs.py --base design.json \
-	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design)))))
+	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design))))) \
+	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design)))
 
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the

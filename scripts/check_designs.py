@@ -13,6 +13,9 @@ def main():
     parser = argparse.ArgumentParser(description="Check that each derived design description matches the released one.")
     parser.add_argument("--base", required=True, help="released design description")
     parser.add_argument("--derived", action="append", default=[], help="derived design description")
+    parser.add_argument("--eco", action="append", default=[], metavar="BASE:ECO",
+                        help="an ECO design's description and the one of its base design")
+    parser.add_argument("--eco-source", default="build/eco1/src/", help="folder of the patched copy")
     arguments = parser.parse_args()
 
     if not arguments.derived:
@@ -41,7 +44,30 @@ def main():
             print(f"FAIL  {path}: defines must be an object of names and values, not {defines!r}")
         else:
             print(f"PASS  {path}: defines {', '.join(f'{name}={value}' for name, value in defines.items())}")
-    print(f"check_designs: {len(arguments.derived) * 2 - failed} passed, {failed} failed")
+
+    # Check that each ECO design reads its base design's files from the patched copy
+    def from_copy(paths):
+        return [path[len(arguments.eco_source):] if path.startswith(arguments.eco_source) else path for path in paths]
+
+    for pair in arguments.eco:
+        base_path, eco_path = pair.split(":")
+        with open(base_path) as stream:
+            eco_base = json.load(stream)
+        with open(eco_path) as stream:
+            eco = json.load(stream)
+        moved = [path for path in eco["files"] + eco["bench"]["files"]
+                 if not path.startswith(arguments.eco_source) and path.startswith(("rtl/", "tb/"))]
+        eco["files"] = from_copy(eco["files"])
+        eco["bench"] = dict(eco["bench"], files=from_copy(eco["bench"]["files"]))
+        differing = sorted(key for key in set(eco_base) | set(eco) if eco_base.get(key) != eco.get(key))
+        if differing or moved:
+            failed += 1
+            print(f"FAIL  {eco_path}: differs from {base_path} in {', '.join(differing) or 'nothing'} "
+                  f"beyond the patched copy, and reads {len(moved)} files from outside it")
+        else:
+            print(f"PASS  {eco_path}: same as {base_path}, with the RTL and bench from {arguments.eco_source}")
+    total = len(arguments.derived) * 2 + len(arguments.eco)
+    print(f"check_designs: {total - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -12,13 +12,19 @@ shared_steps=${CI_SHARED_STEPS:-check-model unit-tests check-designs}
 design_steps=${CI_STEPS:-signoff-function place equiv-placed signoff-early check-floorplan}
 designs=${CI_DESIGNS:-soapberry_tc soapberry_tc_m32}
 
+# Steps of each design's ECO
+# The ECO's function checks run on the patched copy of the RTL and bench,
+# in the stream of its base design once that design's steps are done.
+eco_steps=${CI_ECO_STEPS:-signoff-function}
+eco_suffix=_eco1
+
 # Sign-off width of each design
 # The two designs run side by side. The derivative is larger and sets the
 # length of the run, so it gets 8 jobs and the released design 4, which with
 # the placement threads stays near the 15 cores of the machine. Unlike whole
 # sign-off runs, the function checks and the early run need a few GB each
 # (3.3 GB at most seen, the derivative's early run), so two may overlap.
-declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8)
+declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8 [soapberry_tc_eco1]=4 [soapberry_tc_m32_eco1]=8)
 
 # Run one make target for a design and record its outcome under a group
 step() {
@@ -37,6 +43,9 @@ step() {
 }
 
 groups="shared $designs"
+for design in $designs; do
+    groups="$groups $design$eco_suffix"
+done
 for group in $groups; do
     rm -f "build/ci/$group/outcomes"
 done
@@ -51,6 +60,9 @@ for design in $designs; do
     (
         for name in $design_steps; do
             step "$design" "$design" "$name"
+        done
+        for name in $eco_steps; do
+            step "$design$eco_suffix" "$design$eco_suffix" "$name"
         done
     ) &
 done
@@ -72,7 +84,7 @@ for group in $groups; do
 done
 
 # Count a step that left no outcome, such as one whose stream was killed, as failed
-expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * $(wc -w <<< "$design_steps") ))
+expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * ($(wc -w <<< "$design_steps") + $(wc -w <<< "$eco_steps")) ))
 if [ $((passed + failed)) -lt "$expected" ]; then
     failures="$failures ($((expected - passed - failed)) without an outcome)"
     failed=$((expected - passed))
