@@ -63,7 +63,7 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Eleven records have no row: m16-recheck-1 shows the released tile's netlist
+Twelve records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
 the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
 both placed designs before routing, checks-1 shows each of the project's own checks
@@ -74,8 +74,10 @@ multiplier count other than 16, scan-en-1 times the scan enable in the
 shift mode on the layout of run signoff-4, rtl-reach-1 shows the RTL
 comparison's reach moving with the machine's load, bench-arm-1 shows the
 testbench's port transfers waiting for the core reset, with gate-level
-simulation of both designs and the faults that still fail it, and
-m32-handoff-1 shows each design's hand-off views under its own name.
+simulation of both designs and the faults that still fail it,
+m32-handoff-1 shows each design's hand-off views under its own name, and
+eco1-bench-1 shows the testbench's ECO 1 tests failing on the frozen RTL and
+passing on the patched copy.
 
 The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
