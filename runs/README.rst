@@ -79,6 +79,9 @@ m32-handoff-1 shows each design's hand-off views under its own name, and
 handoff-paths-1 shows the hand-off check failing on the absolute paths of
 release 1.1's clock reports and passing once they are relative.
 
+eco1-bench-1 shows the testbench's ECO 1 tests failing on the frozen RTL and
+passing on the patched copy.
+
 The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
 tile and by the record part of signoff-8 for the derivative.
