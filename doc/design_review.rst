@@ -10,7 +10,8 @@ review of the signed-off design cases 17 to 21, and the review of the
 32-multiplier derivative cases 22 to 24. Cases 25 to 33 are the hazards of
 ECO 1, worked through against the RTL and its patch. Each of these is fixed in
 the patch or in the interface specification, and the runs named for them are
-those of the patched testbench.
+those of the patched testbench, in which each new test follows one released
+run, since the sign-off takes twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +251,8 @@ those of the patched testbench.
        held D) and every CLEAR while the command is at the head of the queue,
        and at most one command leaves the queue in a cycle, so a set and a
        clear never fall in the same cycle.
-     - Run ``clear_order``, both pairs.
+     - Test ``clear_order`` (in run ``run_change``), both pairs from error 0
+       and from error 1, and the reversed pairs.
    * - 26
      - A CLEAR carries bit 0, which is ACC in a PASS. A term of the pass
        decision that read bit 0 without the PASS opcode would take a CLEAR at
@@ -262,8 +264,9 @@ those of the patched testbench.
        drain of a held D) needs the PASS opcode. A CLEAR leaves the queue in
        the cycle it reaches the head and touches no pass state. A CLEAR
        behind a PASS that waits at the head waits with it.
-     - Run ``clear_pass`` (pass, results and pass count unchanged). No run
-       yet holds a CLEAR behind a PASS that waits at the head.
+     - Test ``clear_pass`` (in run ``stall``): a CLEAR in each of three
+       chained passes, with the drained D, the step count and the pass count
+       unchanged, and a CLEAR behind an ACC pass that waits at the head.
    * - 27
      - A CLEAR or a drop in the first cycle after the core reset ends is
        carried out at once, but the status crossing stays in reset for the
@@ -274,11 +277,12 @@ those of the patched testbench.
        six-cycle bound reads ``0x00`` and misses a drop.
      - medium
      - The interface specification states that status reads ``0x00`` until
-       the first status word after a core reset has crossed, within ten ring
-       cycles after ``core_rst_n`` rises, and that the six-cycle bound holds
-       from then on. The command itself waits for ``cmd_ready`` as in case 7.
-     - Run ``clear_reset``, with a CLEAR in the first cycle after the core
-       reset ends.
+       the core has left reset and a new status word has crossed, so a driver
+       reads status until it is no longer ``0x00``. The command itself waits
+       for ``cmd_ready`` as in case 7.
+     - Test ``clear_reset`` (in run ``core_reset``), with a CLEAR taken at the
+       first edge at which ``cmd_ready`` is high after the reset, alone and
+       with an unknown opcode behind it.
    * - 28
      - A ring reset leaves the error bit set in the core, but it resets the
        status crossing with the ring. A status read whose start byte is taken
@@ -286,8 +290,10 @@ those of the patched testbench.
        ``0x00``, so a driver would take the error as gone and skip its CLEAR.
      - medium
      - Only the core reset clears the error bit. The interface specification
-       gives the edges at which status reads ``0x00`` after a ring reset.
-     - Run ``clear_reset``, with a ring reset while the error bit is set.
+       says that status can read ``0x00`` right after a ring reset and must be
+       read again.
+     - Test ``clear_reset`` (in run ``core_reset``), with ring resets while the
+       error bit is set and while it is clear.
    * - 29
      - A CLEAR matched on the whole word (``0x00000001``) misses a CLEAR sent
        with HOLD or reserved bits set, which the command table calls ignored
@@ -296,7 +302,7 @@ those of the patched testbench.
      - A CLEAR is opcode 0 with bit 0 = 1, whatever bits 27:1 hold. The
        command port keeps only the opcode and bits 1:0, and the CLEAR term
        reads the NOP opcode and bit 0 alone.
-     - Run ``clear``, with a CLEAR that has other bits set.
+     - Test ``clear`` (in run ``chain``), with the CLEAR 0x0FFFFFFF.
    * - 30
      - On revision 0 the low bits of a NOP are ignored, so a driver may send
        NOPs with bit 0 set, as padding for instance. On revision 1 each such
@@ -305,7 +311,8 @@ those of the patched testbench.
      - medium
      - Only bit 0 of a NOP selects CLEAR. The interface specification tells
        you to send other NOPs with bit 0 = 0.
-     - Run ``clear``, with a NOP that has bit 0 low and other bits set.
+     - Test ``clear`` (in run ``chain``), with the NOPs 0x00000000 and
+       0x0FFFFFFE, which leave the bit set.
    * - 31
      - Status trails the core by up to six ring cycles, so a driver that reads
        status right after it sends a CLEAR can still read error = 1. A drop
@@ -314,8 +321,8 @@ those of the patched testbench.
      - The interface specification gives the six-cycle bound once, and states
        that a status word with queued = 0 includes every command taken before
        it was sampled, so a driver reads status until queued is 0.
-     - Runs ``clear`` and ``clear_order``, which read status on the ring
-       after each CLEAR.
+     - Tests ``clear`` and ``clear_order``, which read status on the ring
+       twice after each CLEAR, seven ring cycles after the command left.
    * - 32
      - A read of register 3 cut short by a ring reset does not return its
        marked data bytes. A driver that reads the data bits without the marks
@@ -325,7 +332,8 @@ those of the patched testbench.
      - The revision is taken only from a frame that comes back whole (done =
        1, both data bytes marked). Register 3 is a constant of the ring node,
        so the next whole read returns ``0x01``.
-     - Run ``revision``, with a read cut short followed by whole reads.
+     - Test ``revision`` (in run ``ring``), with frames cut by an idle byte and
+       a read cut by a ring reset, each followed by whole reads.
    * - 33
      - A revision 0 tile takes a CLEAR as a NOP, so its error bit stays set,
        and a driver that cannot tell the revisions apart reads that as a new
@@ -334,5 +342,5 @@ those of the patched testbench.
      - Register 3 reads the revision (``0x01`` on revision 1, ``0x00`` on
        revision 0), and writes to it are ignored. A driver reads it once
        before it relies on CLEAR.
-     - Run ``revision`` on revision 1, and the released testbench's run
+     - Test ``revision`` on revision 1, and the released testbench's run
        ``ring``, which reads ``0x00`` from register 3 of revision 0.

@@ -672,27 +672,36 @@ the two tiles:
 Verification
 ~~~~~~~~~~~~
 
-The testbench patch adds five runs to the copy of the top-level testbench,
-and the released runs are kept:
+The testbench patch adds five tests to the copy of the top-level testbench.
+The sign-off takes twelve runs at most and the released bench already has
+twelve, so each new test follows one released run in the same simulation,
+after that run's own checks, and starts with a core reset of its own. The
+released runs and their checks are kept, except that register 3 now reads
+0x01.
 
-=================== ==========================================================
-Run                 Content
-=================== ==========================================================
-``clear``           a CLEAR after an unknown opcode, after a dropped ACC pass,
-                    with no error pending and with other bits set, and a NOP
-                    with bit 0 low
-``clear_order``     a PASS with ACC = 1 and no held D, then a CLEAR, back to
-                    back, ends with error 0. A CLEAR, then an unknown opcode,
-                    back to back, ends with error 1.
-``clear_reset``     a CLEAR in the first cycle after the core reset ends, and
-                    a ring reset that leaves the error bit set
-``clear_pass``      a CLEAR while a pass runs leaves the pass, its results
-                    and the pass count unchanged
-``revision``        reads and writes of register 3, including a read cut short
-=================== ==========================================================
+=================== =============== ==========================================
+Test                Run             Content
+=================== =============== ==========================================
+``clear``           ``chain``       a CLEAR after an unknown opcode, after a
+                                    dropped ACC pass, with no error pending
+                                    and with other bits set, and NOPs with
+                                    bit 0 low
+``clear_order``     ``run_change``  a PASS with ACC = 1 and no held D, then a
+                                    CLEAR, back to back, ends with error 0. A
+                                    CLEAR, then an unknown opcode, back to
+                                    back, ends with error 1.
+``clear_reset``     ``core_reset``  a CLEAR in the first cycle after the core
+                                    reset ends, and ring resets that leave
+                                    the error bit as it is
+``clear_pass``      ``stall``       a CLEAR while a pass runs leaves the
+                                    pass, its results and the pass count
+                                    unchanged
+``revision``        ``ring``        reads and writes of register 3, including
+                                    a read cut short
+=================== =============== ==========================================
 
 The design review lists the hazards of the change, cases 25 to 33, with the
-run that covers each.
+test that covers each.
 
 Sign-off
 ~~~~~~~~
