@@ -7,9 +7,9 @@ SIM_DIR := $(BUILD)/sim
 SIM_STEP_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_unpack.v tc_slot_map.v tc_c_align.v tc_slice_mul_array.v \
 	tc_product_tree.v tc_limb_shift.v tc_exact_acc.v tc_resolve.v tc_round_pack.v tc_step_context.v tc_step_pipe.v)
 SIM_RESOLVE_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_resolve.v tc_round_pack.v)
-BENCH_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv
+BENCH_FILES := $(addprefix $(if $(ECO_BASE),$(ECO_SOURCE)/),tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv)
 BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring run_change test_mode
-DIRECTED_FILES := tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_directed_tb.sv
+DIRECTED_FILES := $(addprefix $(if $(ECO_BASE),$(ECO_SOURCE)/),tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_directed_tb.sv)
 DIRECTED_TESTS := low_slot timing
 
 .PHONY: check-model unit-tests unit-step-pipe unit-step-pipe-m32 unit-resolve bench-sim bench-directed-sim
@@ -51,7 +51,7 @@ bench-sim:
 	        && [ "$$(tail -n 1 $(SIM_DIR)/bench_$$test.log)" = "BENCH PASS" ]; then \
 	        echo "  passed"; \
 	    else \
-	        echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|Error|error' $(SIM_DIR)/bench_$$test.log)"; failed=$$((failed + 1)); \
+	        echo "  FAILED: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/bench_$$test.log || grep -m1 -E 'Error|error' $(SIM_DIR)/bench_$$test.log)"; failed=$$((failed + 1)); \
 	    fi; \
 	done; [ $$failed -eq 0 ]
 
@@ -65,6 +65,6 @@ bench-directed-sim:
 	        && [ "$$(tail -n 1 $(SIM_DIR)/directed_$$test.log)" = "BENCH PASS" ]; then \
 	        echo "  passed"; \
 	    else \
-	        echo "  FAILED: $$(grep -m1 -E 'BENCH FAIL|Error|error' $(SIM_DIR)/directed_$$test.log)"; failed=$$((failed + 1)); \
+	        echo "  FAILED: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/directed_$$test.log || grep -m1 -E 'Error|error' $(SIM_DIR)/directed_$$test.log)"; failed=$$((failed + 1)); \
 	    fi; \
 	done; [ $$failed -eq 0 ]
