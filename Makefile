@@ -50,6 +50,7 @@ POWER_SOURCES := $(design_power.$(DESIGN))
 MACROS := $(design_macros.$(DESIGN))
 PICTURES := $(design_pictures.$(DESIGN))
 ECO_BASE := $(design_base.$(DESIGN))
+ECO_SOURCE := build/eco1/src
 
 # The flow files an ECO design's results under its base design's nickname
 # and writes its views under the base design's name.
@@ -78,7 +79,6 @@ FORCE:
 # Patched copy of the RTL and benches
 # The frozen RTL and benches stay as released. The ECO's changes are patches
 # in eco/eco1, which are applied without fuzz to a copy of rtl/ and tb/.
-ECO_SOURCE := build/eco1/src
 ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/*.f tb/unit/*)) $(ECO_PATCHES)
 ECO_SOURCE_FILES := $(filter $(ECO_SOURCE)/%,$(RTL_FILES))
@@ -101,6 +101,8 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
 	touch $@
 
 $(ECO_SOURCE_FILES): $(ECO_SOURCE)/applied ;
+
+bench-sim bench-directed-sim: $(if $(ECO_BASE),eco-source)
 
 $(SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE_FILES)
 
