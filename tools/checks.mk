@@ -69,7 +69,7 @@ check-clocks:
 	        spef=$(CHECK_FLOW_SPEF); \
 	    fi; \
 	fi; \
-	scripts/clock_report.tcl --design $(DESIGN) --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
+	scripts/clock_report.tcl --design $(HANDOFF_NAME) --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
 	    --json $(CHECKS_DIR)/clock_report.json --macros $(MACROS) \
 	    $(CHECK_CLOCK_ARGS) 2>&1 | tee $(CHECKS_DIR)/clock_report.log | grep -v '^\[INFO'
 
