@@ -16,6 +16,23 @@ soapberry_tc,setup_slack_ns,0.055746
 soapberry_tc,synth_cells,34700
 soapberry_tc,timed_endpoints,36725
 soapberry_tc,wire_length_um,513456
+soapberry_tc_eco1,bench_multipliers,16
+soapberry_tc_eco1,bench_pass_cycles,33041
+soapberry_tc_eco1,bench_step_latency_cycles,15
+soapberry_tc_eco1,cell_area_um2,6642.31
+soapberry_tc_eco1,core_area_um2,51683.5
+soapberry_tc_eco1,die_area_um2,52670.2
+soapberry_tc_eco1,excepted_endpoints,14647
+soapberry_tc_eco1,exceptions,10
+soapberry_tc_eco1,hold_slack_ns,0.011407
+soapberry_tc_eco1,max_delays_ns,6.25
+soapberry_tc_eco1,pass_overhead_cycles,273
+soapberry_tc_eco1,period_ns,1.25
+soapberry_tc_eco1,power_mw,150.113
+soapberry_tc_eco1,setup_slack_ns,0.055746
+soapberry_tc_eco1,synth_cells,34680
+soapberry_tc_eco1,timed_endpoints,36726
+soapberry_tc_eco1,wire_length_um,513636
 soapberry_tc_m32,bench_multipliers,32
 soapberry_tc_m32,bench_pass_cycles,16657
 soapberry_tc_m32,bench_step_latency_cycles,13
@@ -33,3 +50,20 @@ soapberry_tc_m32,setup_slack_ns,0.039224
 soapberry_tc_m32,synth_cells,51842
 soapberry_tc_m32,timed_endpoints,44675
 soapberry_tc_m32,wire_length_um,636568
+soapberry_tc_m32_eco1,bench_multipliers,32
+soapberry_tc_m32_eco1,bench_pass_cycles,16657
+soapberry_tc_m32_eco1,bench_step_latency_cycles,13
+soapberry_tc_m32_eco1,cell_area_um2,9520.04
+soapberry_tc_m32_eco1,core_area_um2,58264.3
+soapberry_tc_m32_eco1,die_area_um2,59311.7
+soapberry_tc_m32_eco1,excepted_endpoints,17865
+soapberry_tc_m32_eco1,exceptions,10
+soapberry_tc_m32_eco1,hold_slack_ns,0.011035
+soapberry_tc_m32_eco1,max_delays_ns,6.25
+soapberry_tc_m32_eco1,pass_overhead_cycles,273
+soapberry_tc_m32_eco1,period_ns,1.25
+soapberry_tc_m32_eco1,power_mw,161.621
+soapberry_tc_m32_eco1,setup_slack_ns,0.039224
+soapberry_tc_m32_eco1,synth_cells,51782
+soapberry_tc_m32_eco1,timed_endpoints,44675
+soapberry_tc_m32_eco1,wire_length_um,636628
