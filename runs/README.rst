@@ -53,9 +53,15 @@ signoff-8    sign-off, m32      +39.2   0       +11.0  0        0     9,519   3c
 signoff-8    release 1.1, both  +55.7,  0       +11.4, 0        0     6,641,  9c3fd1a
              designs, 0 of 12   +39.2           +11.0                 9,519
              steps failed
+eco1-tile-1  ECO, sign-off      +55.7   0       +11.4  \-       0     6,642   da01f45
+             (record)
+eco1-m32-1   ECO, sign-off      +39.2   0       +11.0  \-       0     9,520   da01f45
+             (record)
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
-Rows named m32 are of the derivative ``soapberry_tc_m32``. Its synthesis
+Rows named m32 are of the derivative ``soapberry_tc_m32``, and rows named
+eco1 of the ECO designs, whose overflow the incremental route does not
+report. Its synthesis
 met the period by 9 ps at the synthesizer's layout estimate, and its area
 there excludes the macros' Liberty area.
 
@@ -63,7 +69,7 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Twelve records have no row: m16-recheck-1 shows the released tile's netlist
+Thirteen records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
 the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
 both placed designs before routing, checks-1 shows each of the project's own checks
@@ -75,13 +81,13 @@ shift mode on the layout of run signoff-4, rtl-reach-1 shows the RTL
 comparison's reach moving with the machine's load, bench-arm-1 shows the
 testbench's port transfers waiting for the core reset, with gate-level
 simulation of both designs and the faults that still fail it,
-m32-handoff-1 shows each design's hand-off views under its own name, and
+m32-handoff-1 shows each design's hand-off views under its own name,
 handoff-paths-1 shows the hand-off check failing on the absolute paths of
-release 1.1's clock reports and passing once they are relative.
-
+release 1.1's clock reports and passing once they are relative, and
 eco1-bench-1 shows the testbench's ECO 1 tests failing on the frozen RTL and
 passing on the patched copy.
 
 The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
-tile and by the record part of signoff-8 for the derivative.
+tile, by the record part of signoff-8 for the derivative, and by the record
+runs of eco1-tile-1 and eco1-m32-1 for the two ECO designs.
