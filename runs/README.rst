@@ -57,6 +57,10 @@ eco1-tile-1  ECO, sign-off      +55.7   0       +11.4  \-       0     6,642   da
              (record)
 eco1-m32-1   ECO, sign-off      +39.2   0       +11.0  \-       0     9,520   da01f45
              (record)
+signoff-9    release 1.2, both  +55.7,  0       +11.4, 0        0     6,641,  ecd672e
+             designs and both   +55.7,          +11.4,                6,642,
+             ECOs, 0 of 24      +39.2,          +11.0,                9,519,
+             steps failed       +39.2           +11.0                 9,520
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, and rows named

@@ -7,13 +7,20 @@ multipliers and a limb-aligned exact accumulator. It is one flat block in the
 ASAP7 kit at 800 MHz with 24 SRAM macros, on an L-shaped outline whose
 northeast quarter is left to the SM's dispatch.
 
-Two designs come from the same RTL and top, `soapberry_tc`, and both are
-signed off in release 1.1. Each reaches you under its own name:
+Two designs come from the same RTL and top, `soapberry_tc`, and each reaches
+you under its own name. Release 1.2 adds revision 1 of both, made by ECO 1 on
+their routed layouts: a CLEAR command that clears the status error bit and a
+revision register. All four are signed off in release 1.2.
 
 | Design | Multipliers | Step interval | Pass | Cells after synthesis | Side |
 |---|---|---|---|---|---|
 | `soapberry_tc` (released tile, since release 1.0) | 16 | 4 cycles | 32,768 cycles + fill | 34,700 | 229.5 um |
 | `soapberry_tc_m32` (derivative, since release 1.1) | 32, on two product paths | 2 cycles | 16,384 cycles + fill | 51,842 | 243.54 um |
+
+| Revision | Layouts | Sign-off configurations | Register 3 |
+|---|---|---|---|
+| 0 (release 1.1) | `make pnr`, `make DESIGN=soapberry_tc_m32 pnr` | `soapberry_tc`, `soapberry_tc_m32` | 0x00 |
+| 1 (ECO 1, release 1.2) | `make eco`, `make DESIGN=soapberry_tc_m32 eco` | `soapberry_tc_eco1`, `soapberry_tc_m32_eco1` | 0x01 |
 
 ![Routed layout of soapberry_tc](doc/layout.png)
 
@@ -24,7 +31,184 @@ banks in the west arm, B banks in the south arm, accumulator banks at the
 corner's south edge. In the released tile the arithmetic fills the corner. In
 the derivative, global placement puts product path X beside the A operand
 registers and path Y beside the B operand registers, and the slot file and
-resolve stay in the corner.
+resolve stay in the corner. ECO 1 changes 13 cells of the released tile and
+11 of the derivative, so the pictures show revision 1 as well.
+
+## Release 1.2
+
+Release 1.2 is commit ecd672e, signed off in run signoff-9. `make
+signoff SIGNOFF_FLAGS=--release` built both frozen designs and both ECOs from
+a clean checkout beside the locked limits, with an empty build folder, ran
+the sign-off command on all four configurations and the project's own checks
+on all four layouts, and ended:
+
+    SIGNOFF PASS soapberry_tc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: 0 of 24 steps failed
+
+Every own check passed on all four layouts: scan shift through the 17
+chains, reset from an unknown state, the clock report, the floorplan and scan
+check, and the hand-off views with their name and path checks. The frozen
+layouts came out byte for byte those of release 1.1, and each ECO layout that
+of its record run. Since release 1.1 these have changed:
+
+- ECO 1, below, on both tiles.
+- The hand-off views name no folder of the machine that built them: the
+  clock reports give their files relative to the project, and the hand-off
+  check fails on an absolute path in any view (run handoff-paths-1).
+- The GDS rename step says when a tile keeps its name and the file is copied
+  unchanged.
+
+### What ECO 1 changes
+
+| Item | Revision 0 (release 1.1) | Revision 1 (ECO 1) |
+|---|---|---|
+| NOP with bit 0 = 1 (CLEAR) | leaves the queue, no effect | leaves the queue and clears the status error bit |
+| NOP with bit 0 = 0, any other bits set | no effect | no effect |
+| Ring register 3 | reserved, reads 0x00 | revision, reads 0x01; writes still ignored |
+
+The SM's dispatch can now clear the error bit without a core reset, which
+would also discard a D kept by HOLD between chained passes, and its driver
+tells the revisions apart by register 3. The error bit follows command
+order, and no flop, pin or clock is added. The interface specification gives
+the rules, and the plan's section ECO 1 describes the change.
+
+The frozen RTL, scripts, benches and layouts of release 1.1 stay as they are,
+and `make pnr` still rebuilds them byte for byte. `eco/eco1` holds the RTL
+and testbench changes as patches, which `make eco-source` applies to a copy
+in `build/eco1/src`. `make eco` (and `make DESIGN=soapberry_tc_m32 eco`)
+builds the frozen routed database, synthesizes the patched copy with the
+frozen synthesis script, and runs `flow/eco.tcl` on the database: it takes
+the fan-in cones of the two changed registers (`u_sequencer.error` and
+`u_ring.low_nibble[0]`) from the new netlist, moves them in, removes the
+gates that no longer drive anything, places only the new cells with every
+other cell locked, checks hold on the touched paths, routes the touched nets
+incrementally, fills, and writes the GDS and the hand-off views under each
+tile's own name (runs eco1-tile-1 and eco1-m32-1). The testbench patch adds
+the ECO's tests to five of the twelve released runs, since the sign-off
+takes no more runs, and each new check fails on the frozen RTL (run
+eco1-bench-1).
+
+### Targets and results
+
+Every figure below is from run signoff-9. The sign-off command measured all
+but the skew, insertion delay, hold-buffer and SLVT shares, which the
+project's clock report measured on the sign-off extraction. The frozen
+designs' figures are release 1.1's, and the ECO's changed cells lie on no
+worst path, so each ECO keeps its base design's timing, skew and drop.
+
+| Target | Limit | `soapberry_tc` | `soapberry_tc_eco1` | `soapberry_tc_m32` | `soapberry_tc_m32_eco1` |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 40 ps uncertainty | >= 0 | +55.7 ps (func), +189.7 ps (shift) | +55.7 ps, +189.7 ps | +39.2 ps (func), +167.3 ps (shift) | +39.2 ps, +167.7 ps |
+| Hold at SS and FF, 10 ps uncertainty | >= 0 | +16.1 ps SS, +11.4 ps FF | +16.1 ps, +11.4 ps | +16.3 ps SS, +11.0 ps FF | +16.3 ps, +11.0 ps |
+| Core skew over flops and macro clock pins | <= 80 ps | 54.2 ps | 54.2 ps | 59.3 ps | 59.3 ps |
+| Core insertion delay | <= 350 ps | 327.3 ps | 327.3 ps | 329.7 ps | 329.7 ps |
+| Hold buffers | <= 10% of standard-cell area | 3.06% | 3.06% | 3.20% | 3.20% |
+| SLVT cells | <= 28% | 11.87% | 11.87% | 10.73% | 10.73% |
+| Static IR drop per rail | <= 3% | VDD 1.92%, VSS 2.05% | VDD 1.92%, VSS 2.05% | VDD 2.25%, VSS 2.77% | VDD 2.25%, VSS 2.77% |
+| Step latency, first operand read to write | <= 16 cycles | 15 cycles | 15 cycles | 13 cycles | 13 cycles |
+| Pass overhead beyond 524,288 / multipliers cycles | <= 320 cycles | 273 (33,041 a pass) | 273 (33,041 a pass) | 273 (16,657 a pass) | 273 (16,657 a pass) |
+| Multipliers read from the capability register | 16; 32 for the derivative | 16 | 16 | 32 | 32 |
+| Register 3 | 0x01 after ECO 1 | 0x00 | 0x01 | 0x00 | 0x01 |
+| Standard cells | about 50,000; derivative at most 96,000 | 34,700 synthesized, 48,395 placed | 34,680 in the resynthesized copy, 48,404 placed | 51,842 synthesized, 73,007 placed | 51,782 in the resynthesized copy, 73,015 placed |
+| Starting utilization over the L | 50% at RTL freeze | 49.96% | the frozen layout's | 49.81% | the frozen layout's |
+| Outline | fixed at RTL freeze, a locked goal | 52,670 um2 | 52,670 um2 | 59,311.73 um2 | 59,311.73 um2 |
+| Line and branch coverage | >= 90% | 99.07%, 98.82% | 99.07%, 98.82% | 99.08%, 98.82% | 99.08%, 98.82% |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 93.3%, 80% | 93.3%, 80% | 90%, 75% | 90%, 75% |
+| Power at the workload | (estimate) | 150.1 mW, 136.0 in the macros | 150.1 mW, 136.0 in the macros | 161.6 mW, 136.1 in the macros | 161.6 mW, 136.1 in the macros |
+
+### The ECO's own targets
+
+The ECO configurations hold each ECO layout to the frozen routed layout of
+release 1.1: ports, pins, pin order, outline, clock tree and placement, with
+the cells that the ECO removes named as exceptions. Their goals bound what the
+ECO may change. The patch gives the cells added and removed (runs eco1-tile-1
+and eco1-m32-1), and the bound on rerouted nets is the 38 nets whose pins the
+patch changes with room for neighbours that the router moves.
+
+| Goal | `soapberry_tc_eco1` | `soapberry_tc_m32_eco1` |
+|---|---|---|
+| Cells added | 13 (at most 13) | 11 (at most 11) |
+| Cells removed | 4 (at most 4) | 3 (at most 3) |
+| Cells resized | 0 | 0 |
+| Unchanged cells moved | 0 (at most 0) | 0 (at most 0) |
+| Nets rerouted | 42 (at most 50) | 41 (at most 50) |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged |
+| Equivalence with the resynthesized copy | proved | proved |
+
+### What stays open
+
+Each item below is open with its reason. None is a miss of a locked limit,
+so `signoff/pending` is empty, and `tb/pending` holds only its locked rows.
+
+On the derivative and its ECO:
+
+- The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
+  the nearest VSS bump of the assumed 40 um lattice. The grid over the corner
+  was checked from the placed design's power before routing (2.14% on VSS,
+  run m32-drop-1), with the router's own drop solver set aside because it
+  disagreed with OpenROAD's. That placed check was not repeated after the
+  clock tree change of release 1.1, whose routed drop is unchanged.
+- Four mutants that the locked testbench misses on the derivative alone
+  survive: the pass end by one edge, the clock enable of the lowest slot,
+  and the test and force pins of two clock gates. The directed bench
+  (`tb/soapberry_tc_directed_tb.sv`) catches the first two, but the sign-off
+  command does not count an extra bench at a release, and the other two
+  show only when a clock gate's test pins act, which functional runs hold
+  off.
+- The setup slack, +39.2 ps, is 30 ps lower than before release 1.1's tree
+  change, because the timing repair left a chain of nine full adders on a
+  multiplier's product adder (release 1.1, below). The ECO keeps it.
+- The ECO's error cone keeps a BUFx24 from the patched synthesis that now
+  drives two pins (run eco1-m32-1).
+
+On all four designs:
+
+- The timing models of the hand-off views keep their clock-to-output arcs 0.8
+  to 2.9 ps optimistic against flat timing (released tile), from the output
+  buffers, whose delay cannot carry the derate into the model. The hand-off
+  check holds every port arc to flat timing within 5 ps.
+- Power and the drop count the macros twice and rest on typical-only macro
+  views (release 1.1, below), so they are estimates.
+- The RTL comparison rests some compare points on random cycles: 343 of
+  22,056 on the released tile and its ECO, and 639 to 647 of 26,805 on the
+  derivative and its ECO, mostly in the multiplier arrays (release 1.1,
+  below).
+- DRC runs on a sample of the die's windows. ASAP7 has no antenna rules and
+  no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
+  the macros are black boxes.
+- In the shift mode the reset pins reach the flip-flops past their
+  synchronizers through the test-mode bypass. The crossing is listed with its
+  reason and is not verified by the sign-off command.
+- Six mutants survive on the released tile's current draw (seven on its
+  original draw, run mutants-1).
+- The ring scan chain has 46 flip-flops against 401 (released tile) or 500
+  (derivative) in each core chain, since the ring domain has no more.
+- The macros' internal clock latency is zero in the kit's views, so skew and
+  insertion delay count none.
+
+Of ECO 1:
+
+- The ECO's hold step found every touched end above its 12 ps margin on both
+  tiles, so its delay-cell insertion has not run on a real miss. The flow's
+  routed hold repair is not run again after the ECO; the sign-off slack
+  covers the touched paths.
+- The cone finder takes the changed registers from `eco/eco1/registers` and
+  does not itself prove that the others are unchanged. The equivalence of
+  the ECO layout with the resynthesized copy proves it, and an unchanged
+  register added to the list is caught by the goal on cells added (run
+  eco1-tile-1).
+- No command can reach the queue before the first cycle after a core reset,
+  so the testbench cannot set an error and then clear it in that cycle. It
+  sets one in the first cycle and clears it in the second. That two
+  commands leave the queue on consecutive cycles cannot be seen at the
+  ports; the testbench takes them on consecutive cycles into an empty queue,
+  and two altered copies of the RTL with the drop or the clear a cycle late
+  fail it (run eco1-bench-1).
+- The released testbench fails on revision 1 in run `ring`, at the register
+  3 read, as it must.
 
 ## Release 1.1
 
@@ -130,42 +314,8 @@ busy the machine is (run rtl-reach-1):
 
 ### What stays open
 
-On the derivative:
-
-- The worst drop, 2.77% on VSS, is at the south arm's east edge, 43 um from
-  the nearest VSS bump of the assumed 40 um lattice. The grid over the corner
-  was checked from the placed design's power before routing (2.14% on VSS,
-  run m32-drop-1), with the router's own drop solver set aside because it
-  disagreed with OpenROAD's.
-- Four mutants that the locked testbench misses on the derivative alone
-  survive: the pass end by one edge, the clock enable of the lowest slot,
-  and the test and force pins of two clock gates. The directed bench
-  (`tb/soapberry_tc_directed_tb.sv`) catches the first two, but the sign-off
-  command does not count an extra bench at a release, and the other two
-  show only when a clock gate's test pins act, which functional runs hold
-  off.
-- The setup slack is 30 ps lower than before the tree change, for the
-  repair reason above.
-
-On both designs:
-
-- The timing models of the hand-off views keep their clock-to-output arcs 0.8
-  to 2.9 ps optimistic against flat timing (released tile), from the output
-  buffers, whose delay cannot carry the derate into the model. The hand-off
-  check holds every port arc to flat timing within 5 ps.
-- Power and the drop count the macros twice, as above, and rest on
-  typical-only macro views.
-- The RTL comparison rests some compare points on random cycles, as above.
-- DRC runs on a sample of the die's windows. ASAP7 has no antenna rules and
-  no LVS deck, so the GDS's metal and vias are traced to the cells' pins and
-  the macros are black boxes.
-- In the shift mode the reset pins reach the flip-flops past their
-  synchronizers through the test-mode bypass. The crossing is listed with its
-  reason and is not verified by the sign-off command.
-- Six mutants survive on the released tile's current draw (seven on its
-  original draw, run mutants-1).
-- The ring scan chain has 46 flip-flops against 401 (released tile) or 500
-  (derivative) in each core chain, since the ring domain has no more.
+The items still open at release 1.1 are listed, with those of ECO 1, under
+release 1.2.
 
 ## Release 1.0
 
@@ -226,9 +376,14 @@ Closed:
 - Both designs from synthesis through floorplan, 17 scan chains, clock tree,
   routing, the routed hold repair, fill and GDS to the hand-off views under
   each design's name, with the project's own checks, signed off in release
-  1.1 (run signoff-8). The released tile's layout is release 1.0's.
+  1.1 (run signoff-8) and again unchanged in release 1.2 (run signoff-9).
+- ECO 1 on both routed layouts, with its patched RTL and testbench, its own
+  sign-off configurations and goals, the project's own checks and the
+  hand-off views of revision 1, signed off in release 1.2 (run signoff-9).
 
-Open: the items listed under release 1.1, each with its reason.
+Open: the items listed under release 1.2, each with its reason. The figures
+of this README are those of run signoff-9 on commit ecd672e unless a
+row names another run.
 
 ## Building and testing
 
@@ -241,8 +396,10 @@ the comparison of the design descriptions once. Then, for the released design
 and the derivative side by side, it runs the sign-off function checks (lock,
 design, bench, coverage, mutants), synthesis and placement through detailed
 placement, the equivalence of the placed netlist with the RTL, the sign-off
-early run on the placed design, and the floorplan and scan check. It prints a
-closing line `ci: N passed, N failed`.
+early run on the placed design, and the floorplan and scan check, and then
+the function checks of each design's ECO on the patched copy. It prints a
+closing line `ci: N passed, N failed` (15 steps) and took CI_TIME on this
+machine's 15 cores.
 
 The targets work on the released design (`soapberry_tc`, 16 multipliers) unless
 you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
@@ -251,6 +408,13 @@ you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
 |---|---|---|---|---|---|
 | `soapberry_tc` | 16 | `design.json` | `signoff/soapberry_tc.toml` | `flow/config.mk` | `build/` |
 | `soapberry_tc_m32` | 32 | `design_m32.json` | `signoff/soapberry_tc_m32.toml` | `flow/m32/config.mk` | `build/m32/` |
+| `soapberry_tc_eco1` | 16 | `design_eco1.json` | `signoff/soapberry_tc_eco1.toml` | `flow/config.mk`, `flow/eco1.mk` | `build/eco1/` |
+| `soapberry_tc_m32_eco1` | 32 | `design_m32_eco1.json` | `signoff/soapberry_tc_m32_eco1.toml` | `flow/m32/config.mk`, `flow/eco1.mk` | `build/m32/eco1/` |
+
+An ECO design is built by `make eco` from its base design (`make eco`,
+`make DESIGN=soapberry_tc_m32 eco`), never by `make pnr`. Its function
+checks, own checks and sign-off take its own name, as in
+`make DESIGN=soapberry_tc_eco1 signoff-design`.
 
 Other targets: `make synth`, `make place`, `make final` (the routed layout and
 its GDS), `make bench-sim` (the bench in the four-state simulator),
@@ -261,11 +425,11 @@ the pass timing, in the same simulator),
 3% limit, on the workload's activity from `make placed-activity`),
 `make signoff-design`, which rebuilds one design from the RTL to the GDS and
 runs the sign-off command and the project's own checks on it, and
-`make signoff`, which does this for both designs and ends with
-`signoff: N of 12 steps failed`. It builds the two layouts side by side and
-runs the two sign-off commands one after the other, since each can take
-about 20 GB, with each design's own checks beside the next command. It took
-45 minutes in run signoff-8. A command step passes only at SIGNOFF PASS. The derivative's description repeats the
+`make signoff`, which does this for both designs and both ECOs and ends
+with `signoff: N of 24 steps failed`. It builds the two frozen layouts side
+by side, then the two ECOs, and runs the four sign-off commands one after the
+other, since each can take about 20 GB, with each design's own checks beside
+the next command. It took 92 minutes in run signoff-9. A command step passes only at SIGNOFF PASS. The derivative's description repeats the
 files, bench and model of `design.json`, so edit both, and `make check-designs`
 compares them.
 
@@ -284,7 +448,8 @@ The tools, their versions and the step that each runs are listed in
 | `model/` | the reference model and its exact check |
 | `tests/cases/` | generated bench inputs and expected results |
 | `constraints/` | the constraints of the functional, shift and flow modes |
-| `flow/` | flow settings and the floorplan, pin, grid, scan and clock scripts |
+| `flow/` | flow settings and the floorplan, pin, grid, scan, clock and ECO scripts |
+| `eco/` | the ECO's RTL and testbench patches and the registers that it changes |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the CI steps |
 | `tools/` | everything that names a team tool |
