@@ -398,8 +398,8 @@ design, bench, coverage, mutants), synthesis and placement through detailed
 placement, the equivalence of the placed netlist with the RTL, the sign-off
 early run on the placed design, and the floorplan and scan check, and then
 the function checks of each design's ECO on the patched copy. It prints a
-closing line `ci: N passed, N failed` (15 steps) and took CI_TIME on this
-machine's 15 cores.
+closing line `ci: N passed, N failed` (15 steps). On commit 6d196b0 it took
+11 minutes 33 seconds on this machine's 15 cores.
 
 The targets work on the released design (`soapberry_tc`, 16 multipliers) unless
 you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
