@@ -69,7 +69,7 @@ check-clocks:
 	        spef=$(CHECK_FLOW_SPEF); \
 	    fi; \
 	fi; \
-	scripts/clock_report.tcl --design $(HANDOFF_NAME) --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
+	scripts/clock_report.tcl --design $(HANDOFF_NAME) --sdc $(abspath $(SIGNOFF_FUNC_SDC)) --def $(CHECK_DEF) $${spef:+--spef $$spef} --platform $(FLOW_HOME)/platforms/asap7 \
 	    --json $(CHECKS_DIR)/clock_report.json --macros $(MACROS) \
 	    $(CHECK_CLOCK_ARGS) 2>&1 | tee $(CHECKS_DIR)/clock_report.log | grep -v '^\[INFO'
 
@@ -111,7 +111,7 @@ placed-activity:
 	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/build.log 2>&1 \
 	    || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
 	rm -f $(ACTIVITY_DIR)/workload.saif.part
-	stdbuf -oL $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=workload +period_ns=1.25 \
+	stdbuf -oL $(ACTIVITY_DIR)/obj/workload +verilator+seed+1 +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	    +saif=$(ACTIVITY_DIR)/workload.saif.part $(ACTIVITY_ARGS) 2>&1 | tee $(ACTIVITY_DIR)/run.log | grep -E "workload:|BENCH"
 	@grep -q "^BENCH PASS\|^workload_saif_tb: stopped at" $(ACTIVITY_DIR)/run.log || { echo "placed-activity: the workload failed"; exit 1; }
 	@! grep -q "BENCH FAIL" $(ACTIVITY_DIR)/run.log || { echo "placed-activity: the workload failed"; exit 1; }

@@ -52,14 +52,14 @@ eco-layout:
 	    --changed $(SYNTH_NETLIST) --out $(ECO_PATCH) --report $(PNR_DIR)/eco_cones.txt
 	cp $(ECO_FROZEN_ODB) $(PNR_RESULTS)/eco_start.odb
 	cp $(ECO_FROZEN_DIR)/scan_chains.json $(PNR_DIR)/scan_chains.json
-	{ echo "set ::clock_tree_built 1"; echo "source $(PNR_ROOT)/constraints/soapberry_tc.flow.sdc"; } > $(PNR_RESULTS)/eco_start.sdc
+	{ echo "set ::clock_tree_built 1"; echo "source $(PNR_ROOT)/$(PNR_FLOW_SDC)"; } > $(PNR_RESULTS)/eco_start.sdc
 	cd $(PNR_DIR) && $(ORFS) -f $(ECO_SETTINGS) ECO_PATCH=$(ECO_PATCH) ECO_REPORT=$(PNR_DIR)/eco_report.txt \
 	    ECO_DRC_REPORT=$(PNR_DIR)/eco_drc.rpt \
 	    --eval 'pnr-eco: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/eco.tcl' pnr-eco \
 	    > $(PNR_DIR)/eco.log 2>&1 || { tail -20 $(PNR_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(PNR_DIR)/eco.log | grep -v "^eco:   " | head -40
 	$(MAKE) --no-print-directory -f $(PNR_ROOT)/tools/pnr.mk PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-	    PNR_CONFIG=$(PNR_CONFIG) PNR_NICKNAME=$(PNR_NICKNAME) pnr-tree-sdc.5_route $(pnr_final_steps)
+	    PNR_CONFIG=$(PNR_CONFIG) PNR_NICKNAME=$(PNR_NICKNAME) PNR_FLOW_SDC=$(PNR_FLOW_SDC) pnr-tree-sdc.5_route $(pnr_final_steps)
 
 # Hold the routed ECO to the floorplan and scan targets
 # The ECO keeps the frozen placement, so the density before repair is read

@@ -11,7 +11,7 @@ HANDOFF_NAME ?= $(or $(DESIGN),soapberry_tc)
 HANDOFF_TOP := soapberry_tc
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-HANDOFF_SDC = $(HANDOFF_ROOT)/constraints/soapberry_tc.func.sdc
+HANDOFF_SDC = $(HANDOFF_ROOT)/$(or $(SIGNOFF_FUNC_SDC),constraints/soapberry_tc.func.sdc)
 HANDOFF_CORNERS = slow fast typical
 HANDOFF_THREADS := 4
 

@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE := /usr/local/bin/laypnr
 PNR_VIEWER ?= openroad
 PNR_THREADS := 8
+PNR_FLOW_SDC ?= $(or $(DESIGN_FLOW_SDC),constraints/soapberry_tc.flow.sdc)
 
 # The flow files its results under the design's nickname, which each flow
 # configuration sets to the design's name.
@@ -116,7 +117,7 @@ $(PNR_DIR)/$(1).hash: $(if $(pnr_$(1)_after),$(PNR_DIR)/$(pnr_$(1)_after).hash,$
 	    rm -f $$@; \
 	    echo "pnr: running $(1)"; \
 	    $(MAKE) --no-print-directory -f $(PNR_ROOT)/tools/pnr.mk PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(abspath $(PNR_NETLIST)) \
-	        PNR_CONFIG=$(PNR_CONFIG) PNR_NICKNAME=$(PNR_NICKNAME) $(pnr_$(1)_steps) && echo $$$$hash > $$@; \
+	        PNR_CONFIG=$(PNR_CONFIG) PNR_NICKNAME=$(PNR_NICKNAME) PNR_FLOW_SDC=$(PNR_FLOW_SDC) $(pnr_$(1)_steps) && echo $$$$hash > $$@; \
 	fi
 	@test -f $$@
 endef
@@ -166,7 +167,7 @@ pnr-force:
 pnr-read-netlist:
 	mkdir -p $(PNR_RESULTS)
 	cp $(abspath $(PNR_NETLIST)) $(PNR_RESULTS)/1_2_yosys.v
-	echo "source $(PNR_ROOT)/constraints/soapberry_tc.flow.sdc" > $(PNR_RESULTS)/1_2_yosys.sdc
+	echo "source $(PNR_ROOT)/$(PNR_FLOW_SDC)" > $(PNR_RESULTS)/1_2_yosys.sdc
 
 do-%:
 	$(ORFS) $@
@@ -195,7 +196,7 @@ pnr-write-placed:
 # From the tree on, the wrapper sets clock_tree_built, so that the port
 # budgets count from the registers' mean clock arrival.
 pnr-tree-sdc.%:
-	{ echo "set ::clock_tree_built 1"; echo "source $(PNR_ROOT)/constraints/soapberry_tc.flow.sdc"; } \
+	{ echo "set ::clock_tree_built 1"; echo "source $(PNR_ROOT)/$(PNR_FLOW_SDC)"; } \
 	    > $(PNR_RESULTS)/$*.sdc
 
 # Report a stage

@@ -7,9 +7,9 @@ SIM_DIR := $(BUILD)/sim
 SIM_STEP_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_unpack.v tc_slot_map.v tc_c_align.v tc_slice_mul_array.v \
 	tc_product_tree.v tc_limb_shift.v tc_exact_acc.v tc_resolve.v tc_round_pack.v tc_step_context.v tc_step_pipe.v)
 SIM_RESOLVE_UNITS := $(addprefix rtl/,tc_clock_gate.v tc_resolve.v tc_round_pack.v)
-BENCH_FILES := $(addprefix $(if $(ECO_BASE),$(ECO_SOURCE)/),tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv)
+BENCH_FILES := $(addprefix $(if $(ECO_SOURCE_FILES),$(ECO_SOURCE)/),tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_tb.sv)
 BENCH_TESTS := workload numeric random lead stall chain core_reset core_reset_short ring_reset ring run_change test_mode
-DIRECTED_FILES := $(addprefix $(if $(ECO_BASE),$(ECO_SOURCE)/),tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_directed_tb.sv)
+DIRECTED_FILES := $(addprefix $(if $(ECO_SOURCE_FILES),$(ECO_SOURCE)/),tb/tc_bench_pkg.sv tb/fakeram_256x64.v tb/fakeregfile_128x64.v tb/soapberry_tc_directed_tb.sv)
 DIRECTED_TESTS := low_slot timing
 
 .PHONY: check-model unit-tests unit-step-pipe unit-step-pipe-m32 unit-resolve bench-sim bench-directed-sim
@@ -47,7 +47,7 @@ bench-sim:
 	@failed=0; for test in $(BENCH_TESTS); do \
 	    echo "bench: $$test"; \
 	    if $(SIM) -v $(SIM_CELL_MODELS) $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(BENCH_FILES) --top soapberry_tc_tb --seed $(SIM_SEED) \
-	        +test=$$test +period_ns=1.25 > $(SIM_DIR)/bench_$$test.log 2>&1 \
+	        +test=$$test +period_ns=$(CORE_PERIOD_NS) > $(SIM_DIR)/bench_$$test.log 2>&1 \
 	        && [ "$$(tail -n 1 $(SIM_DIR)/bench_$$test.log)" = "BENCH PASS" ]; then \
 	        echo "  passed"; \
 	    else \
@@ -61,7 +61,7 @@ bench-directed-sim:
 	@failed=0; for test in $(DIRECTED_TESTS); do \
 	    echo "directed bench: $$test"; \
 	    if $(SIM) -v $(SIM_CELL_MODELS) $(addprefix +define+,$(RTL_DEFINES)) $(RTL_FILES) $(DIRECTED_FILES) \
-	        --top soapberry_tc_directed_tb --seed $(SIM_SEED) +test=$$test +period_ns=1.25 > $(SIM_DIR)/directed_$$test.log 2>&1 \
+	        --top soapberry_tc_directed_tb --seed $(SIM_SEED) +test=$$test +period_ns=$(CORE_PERIOD_NS) > $(SIM_DIR)/directed_$$test.log 2>&1 \
 	        && [ "$$(tail -n 1 $(SIM_DIR)/directed_$$test.log)" = "BENCH PASS" ]; then \
 	        echo "  passed"; \
 	    else \

@@ -4,7 +4,7 @@ SYNTH_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
-SYNTH_SOURCE_SDC := constraints/$(TOP).flow.sdc
+SYNTH_SOURCE_SDC := $(or $(DESIGN_FLOW_SDC),constraints/$(TOP).flow.sdc)
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*))
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(SYNTH_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*)) \
     $(addprefix $(SYNTH_PLATFORM)/lib/NLDM/,fakeram_256x64.lib fakeregfile_128x64.lib)
