@@ -16,8 +16,14 @@ DESIGN ?= soapberry_tc
 # An ECO design is its base design's routed layout with the change of
 # eco/eco1 made in place. Its RTL and bench are the patched copy.
 ECO_DESIGNS := $(addsuffix _eco1,$(DESIGNS))
-ifeq ($(filter $(DESIGN),$(DESIGNS) $(ECO_DESIGNS)),)
-$(error DESIGN=$(DESIGN) is none of $(DESIGNS) $(ECO_DESIGNS))
+
+# Speed grade of the released tile
+# soapberry_tc_f900 is the released tile at 1.111 ns, in its outline and
+# pins, with revision 1's function: it is built from the patched copy of
+# ECO 1 by the full flow, under its own name.
+GRADE_DESIGNS := soapberry_tc_f900
+ifeq ($(filter $(DESIGN),$(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS)),)
+$(error DESIGN=$(DESIGN) is none of $(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS))
 endif
 
 # Settings of each design
@@ -42,6 +48,13 @@ design_pictures.soapberry_tc_m32_eco1 := layout_m32_eco1
 $(foreach design,$(DESIGNS),$(eval design_base.$(design)_eco1 := $(design)))
 $(foreach design,$(DESIGNS),$(foreach setting,flow power macros,\
     $(eval design_$(setting).$(design)_eco1 := $(design_$(setting).$(design)))))
+design_build.soapberry_tc_f900 := build/f900
+design_json.soapberry_tc_f900 := design_f900.json
+design_flow.soapberry_tc_f900 := flow/f900/config.mk
+design_power.soapberry_tc_f900 := signoff/power_sources.toml
+design_pictures.soapberry_tc_f900 := layout_f900
+design_macros.soapberry_tc_f900 := 24
+design_grade_of.soapberry_tc_f900 := soapberry_tc
 
 BUILD := $(design_build.$(DESIGN))
 DESIGN_JSON := $(design_json.$(DESIGN))
@@ -50,6 +63,7 @@ POWER_SOURCES := $(design_power.$(DESIGN))
 MACROS := $(design_macros.$(DESIGN))
 PICTURES := $(design_pictures.$(DESIGN))
 ECO_BASE := $(design_base.$(DESIGN))
+GRADE_OF := $(design_grade_of.$(DESIGN))
 ECO_SOURCE := build/eco1/src
 
 # The flow files an ECO design's results under its base design's nickname
@@ -68,7 +82,16 @@ RTL_DEFINES := $(shell python3 -c 'import json, sys; \
     defines = json.load(open(sys.argv[1])).get("defines") or {}; \
     print(*([f"{name}={value}" for name, value in defines.items()] if isinstance(defines, dict) else defines))' $(DESIGN_JSON))
 MULTS := $(or $(patsubst SOAPBERRY_TC_MULTS=%,%,$(filter SOAPBERRY_TC_MULTS=%,$(RTL_DEFINES))),16)
+# The flow's constraints and the core period, which the benches run at
+DESIGN_FLOW_SDC := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["flow"]["sdc"])' $(DESIGN_JSON))
+CORE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+# The functional mode's constraints, which sign-off, the clock report and the views read
+SIGNOFF_FUNC_SDC := $(shell python3 -c 'import sys, tomllib; \
+    modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; print(*[m["sdc"][0] for m in modes if m["name"] == "func"])' \
+    signoff/$(DESIGN).toml)
 FLOW_HOME ?= /opt/orfs/flow
+# The RTL that a design reads from the patched copy
+ECO_SOURCE_FILES := $(filter $(ECO_SOURCE)/%,$(RTL_FILES))
 
 # The ECO's rules use the flow's and synthesis's settings, so they come last
 include $(filter-out tools/eco.mk,$(sort $(wildcard tools/*.mk))) tools/eco.mk
@@ -81,7 +104,6 @@ FORCE:
 # in eco/eco1, which are applied without fuzz to a copy of rtl/ and tb/.
 ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/*.f tb/unit/*)) $(ECO_PATCHES)
-ECO_SOURCE_FILES := $(filter $(ECO_SOURCE)/%,$(RTL_FILES))
 
 .PHONY: eco-source
 
@@ -102,7 +124,7 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
 
 $(ECO_SOURCE_FILES): $(ECO_SOURCE)/applied ;
 
-bench-sim bench-directed-sim: $(if $(ECO_BASE),eco-source)
+bench-sim bench-directed-sim: $(if $(ECO_SOURCE_FILES),eco-source)
 
 $(SYNTH_DIR)/inputs.sha256: $(ECO_SOURCE_FILES)
 
@@ -122,21 +144,22 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 check-designs:
 	python3 scripts/check_designs.py --base design.json \
 	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design))))) \
-	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design)))
+	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design))) \
+	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design)))
 
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
 # routed layout. The bench fails by itself on the latency and overhead limits.
-signoff-function: $(if $(ECO_BASE),eco-source)
+signoff-function: $(if $(ECO_SOURCE_FILES),eco-source)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/placed.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Whole sign-off of both designs and their ECOs
+# Whole sign-off of both designs, their ECOs and the speed grade
 signoff:
-	scripts/signoff_designs.sh $(DESIGNS) $(ECO_DESIGNS)
+	scripts/signoff_designs.sh $(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS)
 
 # Layout of one design for its sign-off
 signoff-layout:
@@ -158,12 +181,21 @@ signoff-command:
 # The project's own checks and the hand-off views on one signed-off design
 # Every check runs even when an earlier one fails. The clock report reads the
 # sign-off extraction only.
+.PHONY: own-checks-count
+
+# Count the own checks of a design, for the whole sign-off's tally
+own-checks-count:
+	@echo $(words $(OWN_CHECKS))
+
+OWN_CHECKS = check-scan check-reset-x check-clocks $(if $(ECO_BASE),eco-check-floorplan,check-floorplan) handoff \
+    $(if $(GRADE_OF),check-grade-pins)
+
 signoff-checks:
 	@failed=0; \
-	for check in check-scan check-reset-x check-clocks $(if $(ECO_BASE),eco-check-floorplan,check-floorplan) handoff; do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff-checks: $(DESIGN): $$failed of 5 checks failed"; \
+	echo "signoff-checks: $(DESIGN): $$failed of $(words $(OWN_CHECKS)) checks failed"; \
 	[ $$failed -eq 0 ]
 
 # Whole sign-off of one design from the RTL to the GDS
@@ -172,9 +204,9 @@ signoff-design: signoff-layout
 	@mkdir -p $(BUILD)/signoff; failed=0; \
 	$(MAKE) --no-print-directory signoff-command || failed=1; \
 	$(MAKE) --no-print-directory signoff-checks 2>&1 | tee $(BUILD)/signoff/checks.log || true; \
-	count=$$(sed -n 's/^signoff-checks: .*: \([0-9]*\) of 5 checks failed$$/\1/p' $(BUILD)/signoff/checks.log); \
-	failed=$$((failed + $${count:-5})); \
-	echo "signoff: $(DESIGN): $$failed of 6 steps failed"; \
+	count=$$(sed -n 's/^signoff-checks: .*: \([0-9]*\) of [0-9]* checks failed$$/\1/p' $(BUILD)/signoff/checks.log); \
+	failed=$$((failed + $${count:-$(words $(OWN_CHECKS))})); \
+	echo "signoff: $(DESIGN): $$failed of $(words signoff-command $(OWN_CHECKS)) steps failed"; \
 	[ $$failed -eq 0 ]
 
 # Continuous integration

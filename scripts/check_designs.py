@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--derived", action="append", default=[], help="derived design description")
     parser.add_argument("--eco", action="append", default=[], metavar="BASE:ECO",
                         help="an ECO design's description and the one of its base design")
+    parser.add_argument("--grade", action="append", default=[], metavar="ECO:GRADE",
+                        help="a speed grade's description and the one of the ECO design whose function it has")
     parser.add_argument("--eco-source", default="build/eco1/src/", help="folder of the patched copy")
     arguments = parser.parse_args()
 
@@ -66,7 +68,38 @@ def main():
                   f"beyond the patched copy, and reads {len(moved)} files from outside it")
         else:
             print(f"PASS  {eco_path}: same as {base_path}, with the RTL and bench from {arguments.eco_source}")
-    total = len(arguments.derived) * 2 + len(arguments.eco)
+    # Check that each speed grade is its ECO design at another core period
+    # It may differ in its flow, its defines and the first clock's period and
+    # target, and nothing else: files, bench, resets and the ring clock stay.
+    for pair in arguments.grade:
+        eco_path, grade_path = pair.split(":")
+        with open(eco_path) as stream:
+            eco = json.load(stream)
+        with open(grade_path) as stream:
+            grade = json.load(stream)
+        problems = []
+        clocks, eco_clocks = grade.get("clocks") or [], eco.get("clocks") or []
+        if len(clocks) != len(eco_clocks) or not clocks:
+            problems.append("its clocks")
+        else:
+            core, eco_core = dict(clocks[0]), dict(eco_clocks[0])
+            if core.get("port") != eco_core.get("port") or clocks[1:] != eco_clocks[1:]:
+                problems.append("clocks other than the core period")
+            elif not (isinstance(core.get("period_ns"), (int, float)) and core["period_ns"] < eco_core["period_ns"]
+                      and core.get("target_ns") == core["period_ns"]):
+                problems.append(f"a core period of {core.get('period_ns')} ns and target of {core.get('target_ns')} ns, "
+                                f"where one period below {eco_core['period_ns']} ns is expected")
+        differing = sorted(key for key in set(eco) | set(grade)
+                           if key not in OWN_KEYS + ("clocks",) and eco.get(key) != grade.get(key))
+        if differing:
+            problems.append(", ".join(differing))
+        if problems:
+            failed += 1
+            print(f"FAIL  {grade_path}: differs from {eco_path} in {'; '.join(problems)}")
+        else:
+            print(f"PASS  {grade_path}: same as {eco_path} but for {', '.join(OWN_KEYS)} and a core period of "
+                  f"{clocks[0]['period_ns']} ns")
+    total = len(arguments.derived) * 2 + len(arguments.eco) + len(arguments.grade)
     print(f"check_designs: {total - failed} passed, {failed} failed")
     return 1 if failed else 0
 

@@ -57,18 +57,19 @@ done
 wait
 
 # Count the steps
-# Each design has six: the sign-off command and its five own checks. A step
-# that never ran counts as failed.
+# Each design has the sign-off command and its own checks, five or, for a
+# speed grade, six. A step that never ran counts as failed.
 failed=0
 total=0
 for design in $designs; do
     count=1
     [ "$(cat "build/logs/signoff_$design.command" 2>/dev/null)" = 0 ] && count=0
-    checks=$(sed -n "s/^signoff-checks: $design: \([0-9]*\) of 5 checks failed$/\1/p" "build/logs/signoff_$design.log")
-    count=$((count + ${checks:-5}))
-    echo "signoff: $design: $count of 6 steps failed"
+    own=$(make --no-print-directory -s DESIGN="$design" own-checks-count)
+    checks=$(sed -n "s/^signoff-checks: $design: \([0-9]*\) of $own checks failed$/\1/p" "build/logs/signoff_$design.log")
+    count=$((count + ${checks:-$own}))
+    echo "signoff: $design: $count of $((own + 1)) steps failed"
     failed=$((failed + count))
-    total=$((total + 6))
+    total=$((total + own + 1))
 done
 echo "signoff: $failed of $total steps failed"
 [ "$failed" -eq 0 ]
