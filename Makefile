@@ -147,6 +147,22 @@ check-designs:
 	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design))) \
 	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design)))
 
+# Compare a speed grade's abstract with the released tile's
+# A speed grade takes the released tile's place in the SM, so its outline,
+# obstructions and pins must be those of the released abstract.
+GRADE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
+RELEASED_LEF ?= build/handoff/soapberry_tc.lef
+
+.PHONY: check-grade-pins
+
+check-grade-pins:
+	@for lef in $(RELEASED_LEF) $(GRADE_LEF); do \
+	    [ -f $$lef ] || { echo "check-grade-pins: $$lef is missing; write it with make handoff of its design"; exit 1; }; \
+	done
+	@[ "$$(realpath $(GRADE_LEF))" != "$$(realpath $(RELEASED_LEF))" ] || \
+	    { echo "check-grade-pins: $(GRADE_LEF) is the released abstract itself; give the speed grade as DESIGN or GRADE_LEF"; exit 1; }
+	python3 scripts/check_lef_pins.py --released $(RELEASED_LEF) --grade $(GRADE_LEF)
+
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
 # routed layout. The bench fails by itself on the latency and overhead limits.
