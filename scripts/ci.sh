@@ -24,7 +24,14 @@ eco_suffix=_eco1
 # the placement threads stays near the 15 cores of the machine. Unlike whole
 # sign-off runs, the function checks and the early run need a few GB each
 # (3.3 GB at most seen, the derivative's early run), so two may overlap.
-declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8 [soapberry_tc_eco1]=4 [soapberry_tc_m32_eco1]=8)
+declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8 [soapberry_tc_eco1]=4 [soapberry_tc_m32_eco1]=8 [soapberry_tc_f900]=4)
+
+# Steps of the speed grade
+# The speed grade runs its function checks on the patched copy at its own
+# period, and its flow through global placement with the early sign-off, in
+# a stream of its own beside the two designs.
+grades=${CI_GRADES:-soapberry_tc_f900}
+grade_steps=${CI_GRADE_STEPS:-signoff-function place signoff-early check-floorplan}
 
 # Run one make target for a design and record its outcome under a group
 step() {
@@ -46,6 +53,7 @@ groups="shared $designs"
 for design in $designs; do
     groups="$groups $design$eco_suffix"
 done
+groups="$groups $grades"
 for group in $groups; do
     rm -f "build/ci/$group/outcomes"
 done
@@ -63,6 +71,13 @@ for design in $designs; do
         done
         for name in $eco_steps; do
             step "$design$eco_suffix" "$design$eco_suffix" "$name"
+        done
+    ) &
+done
+for grade in $grades; do
+    (
+        for name in $grade_steps; do
+            step "$grade" "$grade" "$name"
         done
     ) &
 done
@@ -84,7 +99,8 @@ for group in $groups; do
 done
 
 # Count a step that left no outcome, such as one whose stream was killed, as failed
-expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * ($(wc -w <<< "$design_steps") + $(wc -w <<< "$eco_steps")) ))
+expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * ($(wc -w <<< "$design_steps") + $(wc -w <<< "$eco_steps")) \
+    + $(wc -w <<< "$grades") * $(wc -w <<< "$grade_steps") ))
 if [ $((passed + failed)) -lt "$expected" ]; then
     failures="$failures ($((expected - passed - failed)) without an outcome)"
     failed=$((expected - passed))
