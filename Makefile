@@ -151,7 +151,7 @@ check-designs:
 # A speed grade takes the released tile's place in the SM, so its outline,
 # obstructions and pins must be those of the released abstract.
 GRADE_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
-RELEASED_LEF ?= build/handoff/soapberry_tc.lef
+RELEASED_LEF ?= $(design_build.$(or $(GRADE_OF),soapberry_tc))/handoff/$(or $(GRADE_OF),soapberry_tc).lef
 
 .PHONY: check-grade-pins
 

@@ -8,6 +8,14 @@ include = ["signoff/soapberry_tc_f900.limits.toml", "signoff/power_sources.toml"
 design = "design_f900.json"
 patience = 3
 
+# The released tile's routed layout, whose place in the SM the speed grade takes
+# The speed grade is laid out anew, so only what the SM sees of the block is
+# held: its ports, every pin's shape, the pins' order on each edge, and the
+# outline.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [files]
 synth = "build/f900/synth/soapberry_tc.v"
 def = "build/f900/pnr/final.def"
