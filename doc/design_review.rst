@@ -11,7 +11,8 @@ review of the signed-off design cases 17 to 21, and the review of the
 ECO 1, worked through against the RTL and its patch. Each of these is fixed in
 the patch or in the interface specification, and the runs named for them are
 those of the patched testbench, in which each new test follows one released
-run, since the sign-off takes twelve runs at most.
+run, since the sign-off takes twelve runs at most. Cases 34 to 36 come from
+the review of the speed grade ``soapberry_tc_f900``.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +345,56 @@ run, since the sign-off takes twelve runs at most.
        before it relies on CLEAR.
      - Test ``revision`` on revision 1, and the released testbench's run
        ``ring``, which reads ``0x00`` from register 3 of revision 0.
+   * - 34
+     - At 16 multipliers the aligned c is loaded at the end of step cycle
+       t+1 and read by product 0's slot add in t+5, and the slot map and step
+       context are loaded at the end of t+3 and read up to t+7. A cycle added
+       ahead of the limb shifters alone moves product 0's slot add to t+6,
+       where it loads the next step's c, and product 3's shift to t+8, with
+       the next step's offset. Steps (0,0,0) with c = 1.0 and then (0,0,1)
+       with c = +0 lose the 1.0 in ``d[0][0]``.
+     - high
+     - No cycle is added, since the speed grade closed at 1.111 ns with the
+       step pipeline unchanged (run f900-close-1). Had a cycle been needed,
+       the c aligner and slot map loads would move a cycle later, the step
+       context would be carried one cycle more and the sequencer's tail count
+       raised by one, all behind a define of the speed grade's design
+       description.
+     - The locked top-level testbench with ECO 1's patch at 1.111 ns in the
+       speed grade's sign-off (runs f900-signoff-1 and signoff-10), which
+       measures a step latency of 15 cycles. The step datapath's unit bench
+       (``make unit-step-pipe``), whose full-rate group runs adjacent steps
+       that differ in c, exponents and every context field, on the same RTL,
+       since the speed grade has no define.
+   * - 35
+     - Half of 1.111 ns gives the 32 core scan ports 555.5 ps against the
+       configuration's 625 ps, so the sign-off's constraint check fails on
+       each. The same rule cuts the flow's ``scan_en`` budget from 585 to
+       515.5 ps over 6,519 ends, about -74 ps before repair. Deriving the
+       1,250 ps crossing bounds and the 160 ps slew limit from the period in
+       the shared file would give the released shift mode bounds of 10 ns and
+       widen its exceptions.
+     - medium
+     - The core scan ports keep 625 ps in the functional mode, and the flow's
+       ``scan_en`` keeps its released 585 ps inside the tile. The 1,111 ps
+       crossing and reset-pin bounds and the 139 ps slew limit are issued in
+       the speed grade's own functional and flow constraints, each with its
+       reason, and the shared file is left as it is.
+     - The sign-off's sdc, exceptions, constrained and slack checks of
+       ``soapberry_tc_f900`` (runs f900-signoff-1 and signoff-10). The
+       released designs' netlists and layouts and both ECO layouts rebuilt
+       byte for byte on the changed build (run f900-rebuild-1).
+   * - 36
+     - The closing order aims at the worst placed path, not the worst routed
+       one. At placement the tightest path ran from unpack into the second
+       multiplier stage, but after routing an early layout's worst path was
+       the multiplier's own product add, ``multiplier[8].high_part[0]`` to
+       ``product[27]``, which no register move shortens.
+     - medium
+     - The list of paths comes from the routed, extracted timing as well as
+       from placement, the product add is an item of its own, and a cycle of
+       latency comes last. On the layout of release 1.2 timed at 1.111 ns the
+       worst routed path ran from unpack's step phase into the first
+       multiplier stage (-83.3 ps), and the product add stood at +17.7 ps.
+     - Run record f900-close-1, with the worst routed paths before and after
+       the closing step.

@@ -1,9 +1,9 @@
 Hand-off views
 ==============
 
-Soapberry-TC reaches you as a hardened block in one of two designs, each
-in two revisions, with its layout, its scan-inserted netlist, its parasitics
-and an abstract for timing and placement at the SM level:
+Soapberry-TC reaches you as a hardened block in one of three designs, the
+first two in two revisions, with its layout, its scan-inserted netlist, its
+parasitics and an abstract for timing and placement at the SM level:
 
 ====================== ======== ============ ========== =================================================
 Design                 Revision Multipliers  Square     Written by
@@ -14,12 +14,13 @@ Design                 Revision Multipliers  Square     Written by
                                                         ``build/m32/handoff``
 ``soapberry_tc_m32``   1        32           243.54 um  ``make DESIGN=soapberry_tc_m32 eco`` into
                                                         ``build/m32/eco1/handoff``
+``soapberry_tc_f900``  1        16           229.5 um   ``make DESIGN=soapberry_tc_f900 handoff`` into
+                                                        ``build/f900/handoff``
 ====================== ======== ============ ========== =================================================
 
 Every file is written from the signed-off layout. ``make signoff`` writes
-both sets of revision 0, which is release 1.1. The outline, the pins and the
-port budgets are described in the integration notes. The two designs have
-the same ports.
+every set. The outline, the pins and the port budgets are described in the
+integration notes. The three designs have the same ports.
 
 Each design is known by its own name in every view, so that an SM can
 instantiate either one and a library can hold both. Both are laid out from
@@ -55,6 +56,28 @@ the revision number, taken from a frame that comes back whole as the
 interface specification describes. Your driver must read it before it relies
 on CLEAR, because a revision 0 tile takes a CLEAR as a NOP, and its error bit
 can then only be cleared by a core reset.
+
+Speed grade
+-----------
+
+``soapberry_tc_f900`` is the released tile at 900 MHz. It drops into the
+released tile's place in the SM: its outline is the same L of 52,670 um2 in a
+bounding square of 229.5 um, and every pin lies on the same edge, layer and
+position, so the SM's floorplan, grid and wiring stay as they are. Its
+function is revision 1 of the released tile, so register 3 reads ``0x01``
+and the capability register reads 16. It is built from the released tile's
+RTL with ECO 1's patch, by the whole flow, and not by an ECO of a routed
+layout.
+
+Its views carry its own name, ``soapberry_tc_f900``, in the GDS top cell,
+the netlist module, the abstract's macro, the timing libraries and the clock
+report, so a library can hold it beside the released tile. Its timing models
+and ``NAME.sdc`` are written at 1.111 ns, with the port budgets of the
+released tile in ps. Time it with its own models, because its clock tree,
+its cells and so its arcs differ from the released tile's. ``make
+DESIGN=soapberry_tc_f900 check-grade-pins`` compares its abstract with the
+released tile's and fails on any change of the outline, the obstructions or
+a pin.
 
 Files
 -----

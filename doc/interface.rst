@@ -26,6 +26,23 @@ Revision 1 is the same layout changed by ECO 1, which adds the CLEAR command
 and the revision register. Everything else in this document holds for both
 revisions, and register 3 of the ring tells you which one a tile is.
 
+The released tile also comes as a speed grade, ``soapberry_tc_f900``, which
+runs ``core_clk`` at 900 MHz (1.111 ns) in place of 800 MHz. It has revision
+1 only, and is the released tile at revision 1 in every other respect, with
+the same ports, protocols, results and cycle counts and a capability of 16.
+Only its core clock and the time that a pass takes differ:
+
+===================== ============ ============== ==========
+Tile                  ``core_clk`` Pass length    Pass time
+===================== ============ ============== ==========
+released tile         800 MHz      33,041 cycles  41.3 us
+``soapberry_tc_f900`` 900 MHz      33,041 cycles  36.7 us
+===================== ============ ============== ==========
+
+The pass length is the number of cycles between the last result beats of two
+passes, as the section on throughput defines it. The ring clock and the scan
+shift clocks are the same on every tile.
+
 Every interface of the core clock is a valid/ready pair. A transfer takes
 place at a rising edge of ``core_clk`` at which both valid and ready are high.
 Once you raise a valid on the command or result side, hold it and its data
@@ -37,7 +54,7 @@ Ports
 ========================= ====== ====== =========== ==========================================
 Port                      Dir    Width  Clock       Use
 ========================= ====== ====== =========== ==========================================
-``core_clk``              in     1                  core clock, 800 MHz
+``core_clk``              in     1                  core clock, 800 MHz (900 MHz on the speed grade)
 ``core_rst_n``            in     1      async       core reset, active low
 ``fill_valid``            in     1      core_clk    fill beat offered
 ``fill_sel``              in     2      core_clk    matrix of the beat: 0 = A, 1 = B, 2 = C

@@ -713,3 +713,113 @@ changed layout with the resynthesized netlist and with the patched RTL. A
 frozen comparison against release 1.1's routed database adds the ECO's own
 goals on the cells added and removed, allows no unchanged cell to move, and
 bounds the number of nets rerouted.
+
+Speed grade soapberry_tc_f900
+-----------------------------
+
+The speed grade ``soapberry_tc_f900`` is the released tile closed at 900 MHz
+(1.111 ns), for an SM that clocks its tensor cores faster. A pass still takes
+33,041 cycles, which is 36.7 us against 41.3 us at 800 MHz, so the tile gives
+12.5% more throughput in the same area. The released tile closed at 800 MHz
+with +55.7 ps of setup slack (run signoff-9), which would carry it to about
+835 MHz as it stands.
+
+The speed grade drops into the released tile's place in the SM. It has the
+same L outline (52,670 um2 in a bounding square of 229.5 um), the same ports,
+and every pin on the same edge, layer and position, so the SM's floorplan and
+grid do not change. Its utilization may rise above the released tile's
+because the outline is fixed and timing repair adds cells. Its function is
+revision 1: it is built from the frozen RTL with ECO 1's patch, as make
+applies it for the ECO designs, so register 3 reads ``0x01`` and the
+capability register reads 16. It needs no ECO of its own, and its hand-off
+views carry its own name.
+
+============================== ========================= =========================
+Item                           ``soapberry_tc``          ``soapberry_tc_f900``
+============================== ========================= =========================
+core clock                     1.25 ns                   1.111 ns
+ring clock, shift clocks       5 ns, 10 ns               unchanged
+setup and hold uncertainty     40 ps, 10 ps              unchanged
+fill, command, result and      500, 560, 625 ps, 2.5 ns  unchanged in ps
+ring port budgets
+macro power estimates          3 mW and 2 mW a macro     3.375 mW and 2.25 mW
+                               at 800 MHz                at 900 MHz
+every other target             the specification's       unchanged
+============================== ========================= =========================
+
+Constraints
+~~~~~~~~~~~
+
+The port budgets are delays of the SM's own logic and wires, so they stay in
+ps and the block keeps less of the cycle at each port. The result port, for
+instance, leaves 1,111 - 625 - 40 = 446 ps inside the tile, against 585 ps in
+the released tile.
+
+The shared constraint file derives four figures from the period. The speed
+grade's own functional and flow constraints source it at 1,111 ps and then
+issue each of these again, so that the shared file and the released designs'
+constraints stay as they are and their timing and exceptions do not move:
+
+================================ ================ ===================== =======================
+Figure                           Rule             ``soapberry_tc``      ``soapberry_tc_f900``
+================================ ================ ===================== =======================
+core scan ports, functional mode half the period  625 ps                625 ps, as the
+                                                                        configuration states
+crossing bounds, both directions one core period  1,250 ps              1,111 ps
+reset-pin bound                  one core period  1,250 ps              1,111 ps
+slew limit                       an eighth of the 160 ps                139 ps
+                                 period
+``scan_en`` in the flow          585 ps inside    625 ps outside        486 ps outside
+                                 the tile
+================================ ================ ===================== =======================
+
+Half of 1.111 ns would give the 32 core scan ports 555.5 ps, below the
+625 ps that the sign-off configuration states for them in the functional
+mode, so they keep 625 ps. The flow times ``scan_en`` as a core input, so
+that its tree is built and shift paths get hold repair. The functional mode
+holds it at 0, so its tree keeps the released tile's 585 ps inside the tile
+(1,111 - 40 - 585 = 486 ps outside), and repair spends no more on its 6,519
+ends than before. The bound on a reset pin to the outputs stays at one ring
+period. Deriving the bounds from the period inside the shared file would have
+given the shift mode bounds of 10 ns and widened its exceptions, so the shared
+file is left alone. The shift mode is unchanged.
+
+Closing plan
+~~~~~~~~~~~~
+
+At 1.111 ns about 85 ps had to come off the released tile's worst paths
+(1,250 - 1,111 - 55.7 = 83 ps). The paths to fix are taken from the routed,
+extracted timing as well as from placement, because the two differ. At
+placement the tightest paths run from unpack's step phase into the first
+multiplier stage, about 35 cells. After routing, the released tile's worst
+register path was the multiplier's own product add (``low_part + high_part``
+shifted by 7, a carry from bit 7 to bit 27) inside one multiplier, which no
+register move shortens.
+
+Timing is closed in this order, each idea judged at placement and global
+route and each step's result read on the routed and extracted layout:
+
+#. The synthesis target and the repair's Vt budget. Synthesis maps at
+   1.111 ns, and repair may spend SLVT up to the 28% limit (11.87% in the
+   released tile).
+#. The product add as its own item, by a faster adder structure or by passing
+   ``low_part`` and ``high_part`` to the product tree as separate rows, which
+   removes the add without a cycle.
+#. Floorplan fixes, such as the operand registers nearer the select into the
+   first multiplier stage.
+#. Only then a cycle of latency.
+
+The step latency is 15 cycles, so one cycle can be added at most, and the
+accumulate loop stays one cycle. A cycle cannot be added on one path alone.
+At 16 multipliers the aligned c, the slot map and the step context are each
+held for exactly four cycles and read in their last one, so a cycle added
+ahead of the limb shifters would make product 0's slot add load the next
+step's c. If a cycle were added there, the c aligner and the slot map would
+be loaded a cycle later, the step context carried one more cycle and the
+sequencer's tail count raised by one, behind a define in the speed grade's
+design description, and the step datapath's unit bench would run with that
+define. Without the define the RTL elaborates exactly as before.
+
+The clock tree keeps its structure and targets. More upsizing makes more
+short paths, so the hold-buffer share and the drop are watched from the first
+placement. The drop was expected near 2.3% on VSS at about 169 mW.
