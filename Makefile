@@ -168,11 +168,12 @@ check-grade-pins:
 # The locked testbench starts its first ring frame one ring edge too early at
 # 1.111 ns, so every run fails there. The probe runs the sign-off's checks that
 # rest on the bench (bench, gate simulation, coverage, mutants, power, drop and
-# goals) with a copy whose initial reset waits one ring cycle more. It is no
-# sign-off, and the speed grade's own configuration keeps the locked bench.
+# goals, with placement for the outline goal) with a copy whose initial reset
+# waits one ring cycle more. It is no sign-off, and the speed grade's own
+# configuration keeps the locked bench.
 PROBE_SOURCE := build/f900/probe/src
 PROBE_PATCH := tests/grade/ring_wait.patch
-PROBE_CHECKS ?= bench,gatesim,coverage,mutants,power,ir,goals
+PROBE_CHECKS ?= placement,bench,gatesim,coverage,mutants,power,ir,goals
 
 .PHONY: grade-probe-source grade-probe
 

@@ -5,7 +5,8 @@ These notes are for the owner of the streaming multiprocessor (SM) that places
 eight Soapberry-TC tiles. The tile is one flat block, ``soapberry_tc``, or
 ``soapberry_tc_m32`` for the derivative with 32 multipliers, with an
 L-shaped outline whose northeast quarter is left to the SM's dispatch and issue
-logic. Its ports and protocols are given in the interface specification, and
+logic. The speed grade ``soapberry_tc_f900`` has the released tile's outline
+and pins, so it takes the same place. Its ports and protocols are given in the interface specification, and
 its design in the plan.
 
 Outline and pins
@@ -48,7 +49,9 @@ Ports                        Clock         Budget outside the block
 ============================ ============= =================================
 
 ``core_clk`` runs at 800 MHz and ``ring_clk`` at 200 MHz, asynchronous to it.
-In scan shift both run at 100 MHz. The resets are asynchronous inputs that the
+The speed grade ``soapberry_tc_f900`` runs ``core_clk`` at 900 MHz with the
+same budgets in ps, so the SM's logic at each port must meet them at the
+shorter period. In scan shift both run at 100 MHz. The resets are asynchronous inputs that the
 block synchronizes itself. ``test_mode`` is static.
 
 Power
@@ -62,7 +65,8 @@ block, each feeding over its pad footprint on M9. If your bumps are sparser,
 the block's figure does not hold and must be run again with your bump map.
 
 The SRAM macro power is taken as 3 mW for each 256 x 64 macro and 2 mW for each
-128 x 64 macro at 800 MHz, 64 mW in all. Both figures are estimates from
+128 x 64 macro at 800 MHz, 64 mW in all, and 3.375 mW and 2.25 mW (72 mW in
+all) at the speed grade's 900 MHz. Both figures are estimates from
 abstract models, so the power and drop figures that rest on them are
 estimates too.
 
