@@ -63,7 +63,7 @@ $(HANDOFF_DIR)/handoff.hash: handoff-inputs
 	else \
 	    rm -f $@; \
 	    $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	        HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) handoff-views \
+	        HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_SDC=$(HANDOFF_SDC) handoff-views \
 	        && echo $$hash > $@; \
 	fi
 	@test -f $@
@@ -72,10 +72,10 @@ $(HANDOFF_DIR)/handoff.hash: handoff-inputs
 
 handoff-views: handoff-clear
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) \
+	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_SDC=$(HANDOFF_SDC) \
 	    handoff-copies handoff-abstract $(addprefix handoff-view-,$(HANDOFF_CORNERS))
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/tools/handoff.mk PNR_DIR=$(PNR_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) \
+	    HANDOFF_SIGNOFF_DIR=$(HANDOFF_SIGNOFF_DIR) HANDOFF_CHECKS_DIR=$(HANDOFF_CHECKS_DIR) HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_SDC=$(HANDOFF_SDC) \
 	    handoff-check
 
 # Drop the views of an earlier build
