@@ -61,7 +61,8 @@ to SN. With that arc disabled in a scratch session of the slow view, flat
 timing gives 988.07 ps, within 0.4 ps of the model, so the model writer
 leaves the output-to-output arc out and takes the shorter arc from CI to
 SN. The released tile's path from ``cmd_valid`` has no such arc. The item
-stands open in ``signoff/pending``. A first pass of this check wrote the
+stands open in ``tb/pending``, the project's one list of open items, under a
+key of its own. A first pass of this check wrote the
 views from the released tile's constraints, because the hand-off's own make
 calls did not pass the design's functional constraints down; that was
 corrected before the figures above.
