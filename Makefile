@@ -228,7 +228,11 @@ signoff-command:
 # The project's own checks and the hand-off views on one signed-off design
 # Every check runs even when an earlier one fails. The clock report reads the
 # sign-off extraction only.
-.PHONY: own-checks-count
+.PHONY: own-checks-count grade-of
+
+# Name the released tile of a speed grade, and nothing for other designs
+grade-of:
+	@echo $(GRADE_OF)
 
 # Count the own checks of a design, for the whole sign-off's tally
 own-checks-count:

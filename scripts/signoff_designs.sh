@@ -14,16 +14,47 @@ mkdir -p build/logs
 # Every line goes to the design's log and to the terminal behind its name.
 run() {
     local design="$1" target="$2"
-    make --no-print-directory DESIGN="$design" "$target" 2>&1 \
+    shift 2
+    make --no-print-directory DESIGN="$design" "$@" "$target" 2>&1 \
         | tee -a "build/logs/signoff_$design.log" | sed -u "s/^/$design: /"
 }
 
-# Build the layouts side by side
+# Sign off one design and run its own checks
+# A speed grade's checks compare its abstract with its released tile's, so
+# they wait until that tile's checks have written it.
+sign_off() {
+    local design="$1" released
+    if [ "$(cat "build/logs/signoff_$design.layout")" != 0 ]; then
+        echo "signoff: $design has no layout to sign off, see build/logs/signoff_$design.log"
+        touch "build/logs/signoff_$design.checked"
+        return
+    fi
+    run "$design" signoff-command SIGNOFF_CORES="$cores"
+    echo $? > "build/logs/signoff_$design.command"
+    released=$(make --no-print-directory -s DESIGN="$design" grade-of)
+    if [ -n "$released" ]; then
+        while [ ! -f "build/logs/signoff_$released.checked" ]; do
+            sleep 20
+        done
+    fi
+    run "$design" signoff-checks
+    touch "build/logs/signoff_$design.checked"
+}
+
+# Build the layouts and sign each off as soon as it is built
 # An ECO design starts from its base design's routed layout, so the ECOs
 # (named *_eco*) wait until the base layouts are built.
+# A command's run is held up by a few single-threaded timing audits (about
+# half an hour each for the released tile on this machine, where a whole
+# command took about an hour at -j 8), so the commands run side by side at
+# a share of the cores each. The command holds back its tools until their
+# estimated memory fits in 80% of the machine and counts only its own, so
+# the share is kept small: at -j 3 each command's own process held about
+# 5 GB and its tools a few GB more.
+cores=${SIGNOFF_CORES_EACH:-3}
 for design in $designs; do
     : > "build/logs/signoff_$design.log"
-    rm -f "build/logs/signoff_$design.layout" "build/logs/signoff_$design.command"
+    rm -f "build/logs/signoff_$design.layout" "build/logs/signoff_$design.command" "build/logs/signoff_$design.checked"
 done
 for wave in base eco; do
     for design in $designs; do
@@ -34,25 +65,13 @@ for wave in base eco; do
         ( run "$design" signoff-layout; echo $? > "build/logs/signoff_$design.layout" ) &
     done
     wait
-done
-
-# Sign off one design at a time, each beside the own checks of the one before
-# The sign-off command holds back its tools until their estimated memory fits
-# in 80% of the machine, and it counts only its own, so two commands at once
-# could each take that share. At -j 8 the derivative's command peaked at
-# 20.5 GB with its tools (72,000 placed cells, sampled every 2 s) and the
-# released design's largest process alone held 7.2 GB (run signoff-5). So the
-# commands run one after the other at full width, and the own checks, which
-# need a few GB, run beside the next design's command.
-for design in $designs; do
-    if [ "$(cat "build/logs/signoff_$design.layout")" = 0 ]; then
-        run "$design" signoff-command
-        echo $? > "build/logs/signoff_$design.command"
-    else
-        echo "signoff: $design has no layout to sign off, see build/logs/signoff_$design.log"
-    fi
-    wait
-    ( [ -f "build/logs/signoff_$design.command" ] && run "$design" signoff-checks ) &
+    for design in $designs; do
+        case "$design" in
+            *_eco*) [ "$wave" = eco ] || continue ;;
+            *) [ "$wave" = base ] || continue ;;
+        esac
+        sign_off "$design" &
+    done
 done
 wait
 
