@@ -192,4 +192,12 @@ estimates.
 
 The clock-to-output arcs are optimistic by up to 3 ps at SS, 1.4 ps at FF and
 2 ps at TT, which is the missing derate of the output buffers. The input checks
-agree with flat timing to within 0.01 ps.
+agree with flat timing to within 0.01 ps, but for one port of the speed
+grade.
+
+On ``soapberry_tc_f900`` the setup check of ``cmd_valid`` is 7.12 ps
+optimistic in the slow model, 4.57 ps in the typical and 3.44 ps in the fast
+one, so ``make handoff`` fails on it. Its worst flat path runs through a full
+adder's arc from one output to the other (CON to SN), which the model leaves
+out. Keep 7.2 ps of margin on ``cmd_valid`` at the SM when you time the speed
+grade with its models.

@@ -823,3 +823,36 @@ define. Without the define the RTL elaborates exactly as before.
 The clock tree keeps its structure and targets. More upsizing makes more
 short paths, so the hold-buffer share and the drop are watched from the first
 placement. The drop was expected near 2.3% on VSS at about 169 mW.
+
+Results
+~~~~~~~
+
+The first step closed timing (run f900-close-1). On the released tile's
+layout, timed at 1.111 ns on the sign-off extraction, setup missed by
+83.3 ps, with every one of the five worst ends in the first multiplier stage
+behind unpack's step phase, and the product add stood at +17.7 ps. The
+speed grade, synthesized at 1.111 ns and repaired with SLVT free up to its
+limit, closed with +33.3 ps at SS. Its worst path is the result port's
+``res_ready`` into a skid clock gate's enable, the worst register path runs
+from the slot adders into resolve (+35.7 ps), and the product add stands at
++39.4 ps. So the product add keeps its form, no floorplan change was made and
+no cycle was added, and the step pipeline and its four-cycle windows are the
+released tile's.
+
+============================== ======================= =======================
+Figure                         ``soapberry_tc``        ``soapberry_tc_f900``
+============================== ======================= =======================
+setup at SS, func              +55.7 ps at 1.25 ns     +33.3 ps at 1.111 ns
+hold at FF                     +11.4 ps                +11.2 ps
+core skew, insertion           54.2 ps, 327.3 ps       54.8 ps, 320.9 ps
+hold buffers, SLVT             3.06%, 11.87%           4.01%, 12.60%
+cells synthesized, placed      34,724, 48,395          35,600, 52,141
+utilization over the L         52.77%                  53.70%
+============================== ======================= =======================
+
+The locked testbench fails every run at 1.111 ns at its first ring frame,
+which it starts at a ring edge where the interface specification has the tile
+drop a start byte (run f900-bench-1). A probe with the first frame one ring
+cycle later passes all twelve runs and measures 169.0 mW at the workload, a
+drop of 2.16% on VDD and 2.29% on VSS, a step latency of 15 cycles and a
+pass of 33,041 cycles.

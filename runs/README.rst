@@ -61,11 +61,24 @@ signoff-9    release 1.2, both  +55.7,  0       +11.4, 0        0     6,641,  ec
              designs and both   +55.7,          +11.4,                6,642,
              ECOs, 0 of 24      +39.2,          +11.0,                9,519,
              steps failed       +39.2           +11.0                 9,520
+f900-close-1 GDS, sign-off       +33.3   0       +11.2  4 edges  0     6,998   4efbfea
+             slack
+f900-signoff sign-off, record,  +33.3   0       +11.2  \-       0     6,998   96f4552
+-1           open on the bench
+f900-bench-1 probe, bench-based \-      \-      \-     \-       \-    \-      6cfd607
+             checks
+signoff-10   release 1.3,       +55.7,  0       +11.4, 0, 0,    \-    6,641,  36279b0
+             stopped before the +39.2,          +11.0, 4 edges        9,519,
+             ECO designs; the   +33.3           +11.2                 6,998
+             speed grade open
+             on its bench
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
-Rows named m32 are of the derivative ``soapberry_tc_m32``, and rows named
+Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named
 eco1 of the ECO designs, whose overflow the incremental route does not
-report. Its synthesis
+report, and rows named f900 of the speed grade ``soapberry_tc_f900`` at
+1.111 ns. The speed grade's global route left 4 gcell edges over capacity,
+which detailed routing cleared. Its synthesis
 met the period by 9 ps at the synthesizer's layout estimate, and its area
 there excludes the macros' Liberty area.
 
@@ -73,7 +86,7 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Thirteen records have no row: m16-recheck-1 shows the released tile's netlist
+Fifteen records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
 the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
 both placed designs before routing, checks-1 shows each of the project's own checks
@@ -89,9 +102,12 @@ m32-handoff-1 shows each design's hand-off views under its own name,
 handoff-paths-1 shows the hand-off check failing on the absolute paths of
 release 1.1's clock reports and passing once they are relative, and
 eco1-bench-1 shows the testbench's ECO 1 tests failing on the frozen RTL and
-passing on the patched copy.
+passing on the patched copy, f900-rebuild-1 shows the four released designs
+rebuilt byte for byte beside the speed grade, and f900-pins-1 shows the
+abstract comparison passing on the speed grade and failing on a moved pin.
 
 The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
 tile, by the record part of signoff-8 for the derivative, and by the record
-runs of eco1-tile-1 and eco1-m32-1 for the two ECO designs.
+runs of eco1-tile-1 and eco1-m32-1 for the two ECO designs, and by run
+f900-signoff-1 for the speed grade.
