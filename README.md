@@ -560,8 +560,8 @@ Closed:
 - ECO 1 on both routed layouts, with its patched RTL and testbench, its own
   sign-off configurations and goals, the project's own checks and the
   hand-off views of revision 1, signed off in release 1.2 (run signoff-9).
-- The four designs of release 1.2, signed off again unchanged in release 1.3
-  (run signoff-10).
+- The four designs of release 1.2 rebuild byte for byte on release 1.3's
+  commit, and the released tile is signed off again on it (run signoff-10).
 - The speed grade `soapberry_tc_f900` from synthesis at 1.111 ns through
   routing, GDS and the hand-off views under its own name, closed at 1.111 ns
   and passing every sign-off check that does not rest on the testbench, with
@@ -570,8 +570,10 @@ Closed:
 
 Open: the speed grade is not signed off, because the locked testbench fails
 at its period, and its slow timing model misses the hand-off check on
-`cmd_valid`. These and the items of the earlier releases are listed under
-release 1.3, each with its reason. The figures of this README are those of
+`cmd_valid`. Release 1.3's whole sign-off did not finish: the derivative's
+and both ECO designs' commands and the own checks of all but the released
+tile are still to be run on its commit. These and the items of the earlier
+releases are listed under release 1.3, each with its reason. The figures of this README are those of
 run signoff-10 on commit 36279b0 unless a row names another run.
 
 ## Building and testing
