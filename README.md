@@ -183,6 +183,18 @@ checks and its hand-off model's miss stand in `tb/pending`, the one list of
 open items, since the sign-off command refuses a second list in
 `signoff/pending`. No limit of the released designs is missed.
 
+Of the release:
+
+- Run signoff-10 was stopped before the derivative's command ended and before
+  the ECO designs' commands began, because each command takes about an hour
+  on this machine and the session's time ran out. The derivative and both
+  ECO designs rebuilt byte for byte and are signed off on those layouts in
+  release 1.2, but not yet on this commit; a whole `make signoff` on commit
+  36279b0 is the next run.
+- CI's time with the speed grade's stream has only been measured with other
+  runs beside it (27 minutes 24 seconds on commit eee8014), against the
+  20 minutes it aims at.
+
 On the speed grade:
 
 - It is not signed off, because every run of the locked testbench fails at
