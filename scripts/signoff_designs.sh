@@ -19,6 +19,20 @@ run() {
         | tee -a "build/logs/signoff_$design.log" | sed -u "s/^/$design: /"
 }
 
+# Wait for a free command slot
+# At most $slots commands run at once, to keep within the machine's memory.
+take_slot() {
+    local design="$1"
+    while true; do
+        if ( flock 9
+             running=$(find build/logs -maxdepth 1 -name 'signoff_*.running' | wc -l)
+             [ "$running" -lt "$slots" ] && touch "build/logs/signoff_$design.running" ) 9> build/logs/slots.lock; then
+            return
+        fi
+        sleep 20
+    done
+}
+
 # Sign off one design and run its own checks
 # A speed grade's checks compare its abstract with its released tile's, so
 # they wait until that tile's checks have written it.
@@ -29,8 +43,10 @@ sign_off() {
         touch "build/logs/signoff_$design.checked"
         return
     fi
+    take_slot "$design"
     run "$design" signoff-command SIGNOFF_CORES="$cores"
     echo $? > "build/logs/signoff_$design.command"
+    rm -f "build/logs/signoff_$design.running"
     released=$(make --no-print-directory -s DESIGN="$design" grade-of)
     if [ -n "$released" ]; then
         while [ ! -f "build/logs/signoff_$released.checked" ]; do
@@ -52,19 +68,27 @@ sign_off() {
 # the share is kept small: at -j 3 each command's own process held about
 # 5 GB and its tools a few GB more.
 cores=${SIGNOFF_CORES_EACH:-3}
+slots=${SIGNOFF_COMMANDS:-3}
 for design in $designs; do
     : > "build/logs/signoff_$design.log"
-    rm -f "build/logs/signoff_$design.layout" "build/logs/signoff_$design.command" "build/logs/signoff_$design.checked"
+    rm -f "build/logs/signoff_$design.layout" "build/logs/signoff_$design.command" "build/logs/signoff_$design.checked" \
+        "build/logs/signoff_$design.running"
 done
+
+# Build each wave's layouts, then sign them off
+# The ECO layouts wait only for the base layouts, and the ECO commands for a
+# free slot, so they follow the first command that ends.
 for wave in base eco; do
+    layouts=""
     for design in $designs; do
         case "$design" in
             *_eco*) [ "$wave" = eco ] || continue ;;
             *) [ "$wave" = base ] || continue ;;
         esac
         ( run "$design" signoff-layout; echo $? > "build/logs/signoff_$design.layout" ) &
+        layouts="$layouts $!"
     done
-    wait
+    [ -z "$layouts" ] || wait $layouts
     for design in $designs; do
         case "$design" in
             *_eco*) [ "$wave" = eco ] || continue ;;
