@@ -13,9 +13,12 @@ design_steps=${CI_STEPS:-signoff-function place equiv-placed signoff-early check
 designs=${CI_DESIGNS:-soapberry_tc soapberry_tc_m32}
 
 # Steps of each design's ECO
-# The ECO's function checks run on the patched copy of the RTL and bench,
-# in the stream of its base design once that design's steps are done.
-eco_steps=${CI_ECO_STEPS:-signoff-function}
+# None by default. With the speed grade's stream beside the two designs and
+# the ECO designs' function checks after them, CI took 24 minutes on commit
+# f78a791, over its 20. The ECO designs' function checks therefore run only
+# in make signoff, in each ECO design's sign-off command. CI_ECO_STEPS puts them
+# back into the stream of their base design.
+eco_steps=${CI_ECO_STEPS:-}
 eco_suffix=_eco1
 
 # Sign-off width of each design
