@@ -194,6 +194,39 @@ grade-probe: grade-probe-source eco-source
 	signoff run signoff/soapberry_tc_f900_probe.toml --only $(PROBE_CHECKS) -j $(SIGNOFF_CORES) \
 	    --out build/f900/signoff/probe | tee build/f900/signoff/probe.log
 
+# Ring node mutants of the drop rule
+# Each patch in tests/ring moves the first ring edge after a ring reset that
+# takes a start byte. The drop checks must pass on a copy of the design's RTL
+# and fail on every patched copy, with a bench failure and not a build error.
+RING_MUTANTS := $(sort $(wildcard tests/ring/*.patch))
+RING_MUTANT_DIR := $(BUILD)/ring_mutants
+RING_TEST := ring_reset_drop
+
+.PHONY: bench-ring-mutants
+
+bench-ring-mutants: $(if $(ECO_SOURCE_FILES),eco-source)
+	@wrong=0; \
+	for mutant in unmodified $(RING_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); copy=$(RING_MUTANT_DIR)/$$name; \
+	    rm -rf $$copy; mkdir -p $$copy/rtl; cp $(RTL_FILES) $$copy/rtl/; \
+	    if [ $$mutant != unmodified ]; then \
+	        patch -d $$copy -p1 --fuzz=0 --no-backup-if-mismatch < $$mutant > $$copy/patch.log || \
+	            { echo "bench-ring-mutants: $$mutant does not apply"; exit 1; }; \
+	    fi; \
+	    $(MAKE) --no-print-directory bench-sim BENCH_TESTS=$(RING_TEST) SIM_DIR=$$copy \
+	        RTL_FILES="$(addprefix $$copy/rtl/,$(notdir $(RTL_FILES)))" BENCH_FILES="$(BENCH_FILES)" > $$copy/make.log 2>&1 || true; \
+	    log=$$copy/bench_$(RING_TEST).log; \
+	    if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then result=passed; \
+	    elif grep -q "^BENCH FAIL" $$log 2>/dev/null; then result=failed; \
+	    else result="did not run"; fi; \
+	    if [ $$mutant = unmodified ]; then expected=passed; else expected=failed; fi; \
+	    if [ "$$result" = "$$expected" ]; then verdict=ok; else verdict=WRONG; wrong=$$((wrong + 1)); fi; \
+	    echo "bench-ring-mutants: $$name: $$result, $$verdict"; \
+	    grep -m2 "^BENCH FAIL" $$log 2>/dev/null | sed 's/^/    /' || true; \
+	done; \
+	echo "bench-ring-mutants: $$wrong of $(words unmodified $(RING_MUTANTS)) runs not as expected"; \
+	[ $$wrong -eq 0 ]
+
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
 # routed layout. The bench fails by itself on the latency and overhead limits.
