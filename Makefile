@@ -145,8 +145,7 @@ check-designs:
 	python3 scripts/check_designs.py --base design.json \
 	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design))))) \
 	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design))) \
-	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design))) \
-	    --probe design_f900.json:design_f900_probe.json
+	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design)))
 
 # Compare a speed grade's abstract with the released tile's
 # A speed grade takes the released tile's place in the SM, so its outline,
@@ -163,36 +162,6 @@ check-grade-pins:
 	@[ "$$(realpath $(GRADE_LEF))" != "$$(realpath $(RELEASED_LEF))" ] || \
 	    { echo "check-grade-pins: $(GRADE_LEF) is the released abstract itself; give the speed grade as DESIGN or GRADE_LEF"; exit 1; }
 	python3 scripts/check_lef_pins.py --released $(RELEASED_LEF) --grade $(GRADE_LEF)
-
-# Probe of the speed grade with a corrected testbench
-# The locked testbench starts its first ring frame one ring edge too early at
-# 1.111 ns, so every run fails there. The probe runs the sign-off's checks that
-# rest on the bench (bench, gate simulation, coverage, mutants, power, drop and
-# goals, with placement for the outline goal) with a copy whose initial reset
-# waits one ring cycle more. It is no sign-off, and the speed grade's own
-# configuration keeps the locked bench.
-PROBE_SOURCE := build/f900/probe/src
-PROBE_PATCH := tests/grade/ring_wait.patch
-PROBE_CHECKS ?= placement,bench,gatesim,coverage,mutants,power,ir,goals
-
-.PHONY: grade-probe-source grade-probe
-
-grade-probe-source: $(PROBE_SOURCE)/applied
-
-$(PROBE_SOURCE)/inputs.sha256: FORCE
-	$(call renew_hash,$(call input_hash,$(ECO_SOURCE_INPUTS) $(PROBE_PATCH),$(ECO_PATCHES) $(PROBE_PATCH)))
-
-$(PROBE_SOURCE)/applied: $(PROBE_SOURCE)/inputs.sha256 $(ECO_SOURCE)/applied
-	@rm -f $@
-	rm -rf $(PROBE_SOURCE)/tb
-	cp -r $(ECO_SOURCE)/tb $(PROBE_SOURCE)/
-	patch -d $(PROBE_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(PROBE_PATCH)
-	touch $@
-
-grade-probe: grade-probe-source eco-source
-	@test -f build/f900/pnr/final.def || { echo "grade-probe: build/f900/pnr/final.def is missing (make DESIGN=soapberry_tc_f900 pnr)"; exit 1; }
-	signoff run signoff/soapberry_tc_f900_probe.toml --only $(PROBE_CHECKS) -j $(SIGNOFF_CORES) \
-	    --out build/f900/signoff/probe | tee build/f900/signoff/probe.log
 
 # Ring node mutants of the drop rule
 # Each patch in tests/ring moves the first ring edge after a ring reset that

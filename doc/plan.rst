@@ -850,9 +850,11 @@ cells synthesized, placed      34,724, 48,395          35,600, 52,141
 utilization over the L         52.77%                  53.70%
 ============================== ======================= =======================
 
-The locked testbench fails every run at 1.111 ns at its first ring frame,
+The locked testbench failed every run at 1.111 ns at its first ring frame,
 which it starts at a ring edge where the interface specification has the tile
 drop a start byte (run f900-bench-1). A probe with the first frame one ring
-cycle later passes all twelve runs and measures 169.0 mW at the workload, a
+cycle later passed all twelve runs and measured 169.0 mW at the workload, a
 drop of 2.16% on VDD and 2.29% on VSS, a step latency of 15 cycles and a
-pass of 33,041 cycles.
+pass of 33,041 cycles. The testbench now follows the specification's drop
+rule and waits for the third ring edge after every ring reset, and the probe
+is retired (run bench-ring-1).

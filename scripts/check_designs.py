@@ -17,9 +17,6 @@ def main():
                         help="an ECO design's description and the one of its base design")
     parser.add_argument("--grade", action="append", default=[], metavar="ECO:GRADE",
                         help="a speed grade's description and the one of the ECO design whose function it has")
-    parser.add_argument("--probe", action="append", default=[], metavar="GRADE:PROBE",
-                        help="a speed grade's description and the one of its probe with a corrected bench")
-    parser.add_argument("--probe-source", default="build/f900/probe/src/", help="folder of the probe's bench")
     parser.add_argument("--eco-source", default="build/eco1/src/", help="folder of the patched copy")
     arguments = parser.parse_args()
 
@@ -102,24 +99,7 @@ def main():
         else:
             print(f"PASS  {grade_path}: same as {eco_path} but for {', '.join(OWN_KEYS)} and a core period of "
                   f"{clocks[0]['period_ns']} ns")
-    # Check that each probe is its speed grade with the bench read from the probe's copy
-    for pair in arguments.probe:
-        grade_path, probe_path = pair.split(":")
-        with open(grade_path) as stream:
-            grade = json.load(stream)
-        with open(probe_path) as stream:
-            probe = json.load(stream)
-        bench = [path.replace(arguments.probe_source, arguments.eco_source, 1) for path in probe["bench"]["files"]]
-        moved = [path for path in probe["bench"]["files"] if not path.startswith(arguments.probe_source + "tb/")]
-        probe["bench"] = dict(probe["bench"], files=bench)
-        differing = sorted(key for key in set(grade) | set(probe) if grade.get(key) != probe.get(key))
-        if differing or moved:
-            failed += 1
-            print(f"FAIL  {probe_path}: differs from {grade_path} in {', '.join(differing) or 'nothing'} "
-                  f"beyond the bench, and reads {len(moved)} bench files from outside {arguments.probe_source}")
-        else:
-            print(f"PASS  {probe_path}: same as {grade_path}, with the bench from {arguments.probe_source}")
-    total = len(arguments.derived) * 2 + len(arguments.eco) + len(arguments.grade) + len(arguments.probe)
+    total = len(arguments.derived) * 2 + len(arguments.eco) + len(arguments.grade)
     print(f"check_designs: {total - failed} passed, {failed} failed")
     return 1 if failed else 0
 

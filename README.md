@@ -88,11 +88,12 @@ drop and the goals that read the testbench's figures stand open in
 (SIGNOFF FAIL under `--release`, which allows nothing open). The tile is
 not changed to suit the testbench.
 
-`make grade-probe` runs those checks with a copy of the testbench whose
-initial reset waits one ring cycle more (`tests/grade/ring_wait.patch`), and
-measures what the locked testbench cannot reach. All twelve runs pass with
-it at 1.111 ns, on the RTL and both netlists, and the figures marked as the
-probe's below come from it. The probe is no sign-off.
+Run f900-bench-1 ran those checks with a copy of the testbench whose
+initial reset waited one ring cycle more, and measured what the locked
+testbench could not reach. All twelve runs passed with it at 1.111 ns, on
+the RTL and both netlists, and the figures marked as the probe's below come
+from it. The probe was no sign-off. The testbench has since been corrected
+(see Testbench under Building and testing), and the probe is retired.
 
 Since release 1.2 these have changed:
 
@@ -135,7 +136,7 @@ The released tile's figures are release 1.2's (run signoff-9). Run
 signoff-10 repeated its timing figures on this commit (setup, hold and the
 checks of its constraints), on the same layout. The speed grade's come from its record run
 (f900-signoff-1) and the clock report on its sign-off extraction, and those
-that rest on the testbench from the probe (run f900-bench-1), marked
+that rest on the testbench from the probe of run f900-bench-1, marked
 "probe".
 
 | Target | Limit | `soapberry_tc` (800 MHz) | `soapberry_tc_f900` (900 MHz) |
@@ -200,11 +201,14 @@ On the speed grade:
 - It is not signed off, because every run of the locked testbench fails at
   1.111 ns at its first ring frame (run f900-bench-1). The bench, gate
   simulation, coverage, mutants, power, the drop and the goals that read the
-  testbench's figures are open. The probe with one ring cycle more before the
-  first frame passes them all, but it is no sign-off. Behind the first fault
+  testbench's figures are open. The probe of run f900-bench-1, with one ring
+  cycle more before the first frame, passed them all, but it was no
+  sign-off. Behind the first fault
   the testbench has a second: its ring model drops a byte only at the first
   edge after the ring reset, where the specification drops it at the second
-  too, and its ring master does not send a dropped frame again.
+  too, and its ring master does not send a dropped frame again. Both faults
+  are corrected in the testbench since (run bench-ring-1), but the speed
+  grade's sign-off has not been run again with it.
 - The slow timing model of its hand-off views is 7.12 ps optimistic on the
   setup check of `cmd_valid`, against the hand-off check's 5 ps (4.57 and
   3.44 ps at TT and FF). The flat worst path from `cmd_valid` runs through
@@ -605,8 +609,8 @@ in a stream of its own, it runs the speed grade's function checks on the
 patched copy at 1.111 ns, its flow through detailed placement, its early
 sign-off run and its floorplan and scan check. The speed grade's bench-based
 checks end open there, as in its sign-off, and pass the step. CI leaves the
-speed grade's routing, sign-off, own checks and probe to `make signoff` and
-`make grade-probe`, which take longer than CI's 20 minutes. It prints a
+speed grade's routing, sign-off and own checks to `make signoff`, which
+takes longer than CI's 20 minutes. It prints a
 closing line `ci: N passed, N failed` (19 steps). On commit eee8014 it
 passed all 19 steps in 27 minutes 24 seconds on this machine's 15 cores,
 with the speed grade's record run, its hand-off views and then a whole
@@ -639,8 +643,9 @@ the pass timing, in the same simulator),
 `make check-placed-drop` (the static drop of the placed design against the
 3% limit, on the workload's activity from `make placed-activity`),
 `make DESIGN=soapberry_tc_f900 check-grade-pins` (the speed grade's abstract
-against the released tile's), `make grade-probe` (the speed grade's
-bench-based sign-off checks with the corrected testbench copy, no sign-off),
+against the released tile's), `make bench-ring-mutants` (the ring reset
+drop checks on the design's RTL and on two mutant copies of the ring node,
+which must fail them),
 `make signoff-design`, which rebuilds one design from the RTL to the GDS and
 runs the sign-off command and the project's own checks on it, and
 `make signoff`, which does this for both designs, both ECOs and the speed
@@ -673,7 +678,7 @@ The tools, their versions and the step that each runs are listed in
 | `constraints/` | the constraints of the functional, shift and flow modes |
 | `flow/` | flow settings and the floorplan, pin, grid, scan, clock and ECO scripts |
 | `eco/` | the ECO's RTL and testbench patches and the registers that it changes |
-| `tests/grade/` | the testbench correction of the speed grade's probe |
+| `tests/ring/` | the ring node mutants of the drop rule after a ring reset |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the CI steps |
 | `tools/` | everything that names a team tool |
