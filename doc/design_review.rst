@@ -12,7 +12,8 @@ ECO 1, worked through against the RTL and its patch. Each of these is fixed in
 the patch or in the interface specification, and the runs named for them are
 those of the patched testbench, in which each new test follows one released
 run, since the sign-off takes twelve runs at most. Cases 34 to 36 come from
-the review of the speed grade ``soapberry_tc_f900``.
+the review of the speed grade ``soapberry_tc_f900``, and case 37 from the
+review of its failing testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +399,28 @@ the review of the speed grade ``soapberry_tc_f900``.
        multiplier stage (-83.3 ps), and the product add stood at +17.7 ps.
      - Run record f900-close-1, with the worst routed paths before and after
        the closing step.
+   * - 37
+     - The top-level testbench raises ``ring_rst_n`` at a falling ring edge and
+       starts its capability read four core cycles later. At 1.111 ns the start
+       byte is sampled at the second rising edge of ``ring_clk`` after the
+       reset, where the interface specification (section "Register ring") has
+       the tile drop it, but the testbench's ring model drops a byte only at
+       the first edge, so every run fails at core cycle 29 with "ring_out is
+       00, expected c0". At 1.25 ns the byte lands on the third edge and
+       neither fault shows. The ring master then waits out its time-out on
+       the dropped frame.
+     - high
+     - The ring model drops a start byte sampled in reset or at the first or
+       second edge after it, with its frame, and takes one at the third edge
+       or later. Every frame that the testbench means to be taken waits,
+       after any ring reset, until its start byte will be sampled at the
+       third edge or later, counted in ring edges and with the bytes already
+       queued. The ring master returns at once when the model drops a start
+       byte, and fails plainly on a frame that was meant to be taken.
+     - Test ``ring_reset_drop``, which runs alone and at the end of the
+       ``ring_reset`` run: start bytes at the first, second and third edges
+       after a ring reset, with the core running. ``make
+       bench-ring-mutants`` sees it fail on a ring node that takes a start
+       byte at the second edge and on one that drops it at the third (run
+       bench-ring-1), and the whole testbench passes at five core periods
+       from 1.0 to 1.4 ns (run bench-ring-1).

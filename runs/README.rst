@@ -72,6 +72,9 @@ signoff-10   release 1.3,       +55.7,  0       +11.4, 0, 0,    \-    6,641,  36
              ECO designs; the   +33.3           +11.2                 6,998
              speed grade open
              on its bench
+bench-ring-1 bench at five core \-      \-      \-     \-       \-    \-      327d05f
+             periods, ring
+             mutants
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named

@@ -667,6 +667,38 @@ OpenROAD-flow-scripts with the ASAP7 platform, Verilator, KLayout and Python 3.
 The tools, their versions and the step that each runs are listed in
 [tools/README.rst](tools/README.rst).
 
+### Testbench
+
+The top-level testbench (`tb/soapberry_tc_tb.sv`) follows the drop rule of
+the interface specification, section "Register ring". A start byte sampled
+in a ring reset, or at the first or second rising edge of `ring_clk` after
+`ring_rst_n` rises, is dropped with its frame, whose other bytes leave as
+idle bytes, and one sampled at the third edge or later is taken. The
+testbench's ring model used to drop a byte only at the first edge, and its
+first frame after the initial reset waited four core cycles. That put the
+start byte on the third edge at 1.25 ns but on the second at 1.111 ns, so
+every run of the speed grade failed (run f900-bench-1).
+
+Every frame that the testbench means to be taken now waits, after a ring
+reset, until its start byte will be sampled at the third edge or later. The
+wait is counted in ring edges, with the bytes already queued, so the
+testbench does not depend on the ratio of the two clock periods. When the
+model drops a start byte, the ring master returns at once and reports the
+frame as dropped, and a frame that was meant to be taken fails the run with
+the edge that sampled it.
+
+The test `ring_reset_drop` sends start bytes at the first, second and third
+edges after a ring reset, with the core out of reset. The first two frames,
+mode writes, must leave as idle bytes and change nothing, and the third, a
+read of the capability register, must come back. The sign-off takes twelve
+runs at most, so the test runs at the end of the `ring_reset` run, and the
+design descriptions keep their twelve runs. `make bench-sim
+BENCH_TESTS=ring_reset_drop` runs it alone. `make bench-ring-mutants` runs
+it on a copy of the design's RTL and on two copies with a mutant ring node
+from `tests/ring`, and passes only when the first passes and both mutants
+fail. ECO 1's testbench patch is unchanged but for its context. The runs at
+five core periods are in run bench-ring-1.
+
 ## Contents
 
 | Folder | Contents |
