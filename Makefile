@@ -145,8 +145,7 @@ check-designs:
 	python3 scripts/check_designs.py --base design.json \
 	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design))))) \
 	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design))) \
-	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design))) \
-	    --probe design_f900.json:design_f900_probe.json
+	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design)))
 
 # Compare a speed grade's abstract with the released tile's
 # A speed grade takes the released tile's place in the SM, so its outline,
@@ -164,35 +163,38 @@ check-grade-pins:
 	    { echo "check-grade-pins: $(GRADE_LEF) is the released abstract itself; give the speed grade as DESIGN or GRADE_LEF"; exit 1; }
 	python3 scripts/check_lef_pins.py --released $(RELEASED_LEF) --grade $(GRADE_LEF)
 
-# Probe of the speed grade with a corrected testbench
-# The locked testbench starts its first ring frame one ring edge too early at
-# 1.111 ns, so every run fails there. The probe runs the sign-off's checks that
-# rest on the bench (bench, gate simulation, coverage, mutants, power, drop and
-# goals, with placement for the outline goal) with a copy whose initial reset
-# waits one ring cycle more. It is no sign-off, and the speed grade's own
-# configuration keeps the locked bench.
-PROBE_SOURCE := build/f900/probe/src
-PROBE_PATCH := tests/grade/ring_wait.patch
-PROBE_CHECKS ?= placement,bench,gatesim,coverage,mutants,power,ir,goals
+# Ring node mutants of the drop rule
+# Each patch in tests/ring moves the first ring edge after a ring reset that
+# takes a start byte. The drop checks must pass on a copy of the design's RTL
+# and fail on every patched copy, with a bench failure and not a build error.
+RING_MUTANTS := $(sort $(wildcard tests/ring/*.patch))
+RING_MUTANT_DIR := $(BUILD)/ring_mutants
+RING_TEST := ring_reset_drop
 
-.PHONY: grade-probe-source grade-probe
+.PHONY: bench-ring-mutants
 
-grade-probe-source: $(PROBE_SOURCE)/applied
-
-$(PROBE_SOURCE)/inputs.sha256: FORCE
-	$(call renew_hash,$(call input_hash,$(ECO_SOURCE_INPUTS) $(PROBE_PATCH),$(ECO_PATCHES) $(PROBE_PATCH)))
-
-$(PROBE_SOURCE)/applied: $(PROBE_SOURCE)/inputs.sha256 $(ECO_SOURCE)/applied
-	@rm -f $@
-	rm -rf $(PROBE_SOURCE)/tb
-	cp -r $(ECO_SOURCE)/tb $(PROBE_SOURCE)/
-	patch -d $(PROBE_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch < $(PROBE_PATCH)
-	touch $@
-
-grade-probe: grade-probe-source eco-source
-	@test -f build/f900/pnr/final.def || { echo "grade-probe: build/f900/pnr/final.def is missing (make DESIGN=soapberry_tc_f900 pnr)"; exit 1; }
-	signoff run signoff/soapberry_tc_f900_probe.toml --only $(PROBE_CHECKS) -j $(SIGNOFF_CORES) \
-	    --out build/f900/signoff/probe | tee build/f900/signoff/probe.log
+bench-ring-mutants: $(if $(ECO_SOURCE_FILES),eco-source)
+	@wrong=0; \
+	for mutant in unmodified $(RING_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); copy=$(RING_MUTANT_DIR)/$$name; \
+	    rm -rf $$copy; mkdir -p $$copy/rtl; cp $(RTL_FILES) $$copy/rtl/; \
+	    if [ $$mutant != unmodified ]; then \
+	        patch -d $$copy -p1 --fuzz=0 --no-backup-if-mismatch < $$mutant > $$copy/patch.log || \
+	            { echo "bench-ring-mutants: $$mutant does not apply"; exit 1; }; \
+	    fi; \
+	    $(MAKE) --no-print-directory bench-sim BENCH_TESTS=$(RING_TEST) SIM_DIR=$$copy \
+	        RTL_FILES="$(addprefix $$copy/rtl/,$(notdir $(RTL_FILES)))" BENCH_FILES="$(BENCH_FILES)" > $$copy/make.log 2>&1 || true; \
+	    log=$$copy/bench_$(RING_TEST).log; \
+	    if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then result=passed; \
+	    elif grep -q "^BENCH FAIL" $$log 2>/dev/null; then result=failed; \
+	    else result="did not run"; fi; \
+	    if [ $$mutant = unmodified ]; then expected=passed; else expected=failed; fi; \
+	    if [ "$$result" = "$$expected" ]; then verdict=ok; else verdict=WRONG; wrong=$$((wrong + 1)); fi; \
+	    echo "bench-ring-mutants: $$name: $$result, $$verdict"; \
+	    grep -m2 "^BENCH FAIL" $$log 2>/dev/null | sed 's/^/    /' || true; \
+	done; \
+	echo "bench-ring-mutants: $$wrong of $(words unmodified $(RING_MUTANTS)) runs not as expected"; \
+	[ $$wrong -eq 0 ]
 
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
