@@ -40,7 +40,8 @@ pnr_netlist_steps = pnr-read-netlist do-1_synth pnr-keep-sdc.1_synth
 pnr_netlist_output = $(PNR_RESULTS)/1_synth.odb
 
 pnr_floorplan_after = netlist
-pnr_floorplan_inputs = $(PNR_ROOT)/flow/floorplan.tcl $(PNR_ROOT)/flow/scan_swap.tcl
+pnr_floorplan_inputs = $(PNR_ROOT)/flow/floorplan.tcl $(PNR_ROOT)/flow/scan_swap.tcl \
+	$(addprefix $(PNR_ROOT)/,$(FLOORPLAN_SCRIPTS))
 pnr_floorplan_steps = do-2_1_floorplan pnr-keep-sdc.2_1_floorplan
 pnr_floorplan_output = $(PNR_RESULTS)/2_1_floorplan.odb
 
