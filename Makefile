@@ -55,6 +55,7 @@ design_power.soapberry_tc_f900 := signoff/power_sources.toml
 design_pictures.soapberry_tc_f900 := layout_f900
 design_macros.soapberry_tc_f900 := 24
 design_grade_of.soapberry_tc_f900 := soapberry_tc
+design_floorplan_scripts.soapberry_tc_f900 := flow/f900/post_floorplan.tcl flow/boundary_adders.tcl
 
 BUILD := $(design_build.$(DESIGN))
 DESIGN_JSON := $(design_json.$(DESIGN))
@@ -64,6 +65,7 @@ MACROS := $(design_macros.$(DESIGN))
 PICTURES := $(design_pictures.$(DESIGN))
 ECO_BASE := $(design_base.$(DESIGN))
 GRADE_OF := $(design_grade_of.$(DESIGN))
+FLOORPLAN_SCRIPTS := $(design_floorplan_scripts.$(DESIGN))
 ECO_SOURCE := build/eco1/src
 
 # The flow files an ECO design's results under its base design's nickname

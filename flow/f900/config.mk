@@ -14,3 +14,8 @@ export DESIGN_NICKNAME = soapberry_tc_f900
 # Constraints
 export SDC_FILE = $(PROJECT_DIR)/constraints/soapberry_tc_f900.flow.sdc
 export FLOW_SDC = $(SDC_FILE)
+
+# Floorplan
+# Full adders on boundary paths are split into plain cells after the scan
+# swap, because the hand-off timing model has no arc from CON to SN.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/f900/post_floorplan.tcl
