@@ -63,7 +63,19 @@ proc boundary_adders {block} {
     return $adders
 }
 
+proc check_free_name {block name} {
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        utl::error FLW 943 "The name $name is taken already"
+    }
+}
+
+proc add_net {block name} {
+    check_free_name $block $name
+    return [odb::dbNet_create $block $name]
+}
+
 proc add_cell {block db type flavor name connections} {
+    check_free_name $block $name
     set master [$db findMaster ${type}_ASAP7_75t_$flavor]
     if {$master eq "NULL"} {
         utl::error FLW 941 "No master ${type}_ASAP7_75t_$flavor for $name"
@@ -76,7 +88,9 @@ proc add_cell {block db type flavor name connections} {
 }
 
 # Replace each one by plain cells of its own flavor
-# The model writer leaves out the arc from CON to SN, so a boundary path
+# The new instances and nets take names apart from each other, since the
+# netlist reader of the equivalence check refuses a cell named as a wire. The
+# model writer leaves out the arc from CON to SN, so a boundary path
 # through it would be optimistic in the hand-off timing model. SN becomes
 # XNOR2(XOR2(A, B), CI) and CON becomes INV(MAJ(A, B, CI)).
 set adders [boundary_adders $block]
@@ -93,16 +107,16 @@ foreach name [lsort [dict keys $adders]] {
 
     set cells {}
     if {[dict get $nets SN] ne "NULL"} {
-        set partial [odb::dbNet_create $block ${name}_ab]
-        add_cell $block $db XOR2x1 $flavor ${name}_ab [list A [dict get $nets A] B [dict get $nets B] Y $partial]
-        add_cell $block $db XNOR2x1 $flavor ${name}_sn [list A $partial B [dict get $nets CI] Y [dict get $nets SN]]
+        set partial [add_net $block ${name}_partial]
+        add_cell $block $db XOR2x1 $flavor ${name}_xor [list A [dict get $nets A] B [dict get $nets B] Y $partial]
+        add_cell $block $db XNOR2x1 $flavor ${name}_xnor [list A $partial B [dict get $nets CI] Y [dict get $nets SN]]
         lappend cells XOR2x1 XNOR2x1
     }
     if {[dict get $nets CON] ne "NULL"} {
-        set majority [odb::dbNet_create $block ${name}_maj]
+        set majority [add_net $block ${name}_majority]
         add_cell $block $db MAJx2 $flavor ${name}_maj \
             [list A [dict get $nets A] B [dict get $nets B] C [dict get $nets CI] Y $majority]
-        add_cell $block $db INVx1 $flavor ${name}_con [list A $majority Y [dict get $nets CON]]
+        add_cell $block $db INVx1 $flavor ${name}_inv [list A $majority Y [dict get $nets CON]]
         lappend cells MAJx2 INVx1
     }
     puts "Replaced $master_name $name, reached from port $port, by [join $cells {, }]"
