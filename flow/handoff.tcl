@@ -4,8 +4,6 @@ set view $::env(HANDOFF_VIEW)
 set out_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 set design $::env(HANDOFF_NAME)
-set checked_inputs {fill_data[0] fill_valid cmd_valid cmd_data[0] res_ready ring_in[0]}
-set checked_outputs {fill_ready[0] cmd_ready res_data[0] res_valid ring_out[0]}
 
 # Read the constraints with every port delay at 0
 # The listed commands are skipped. write_timing_model counts the driver of
@@ -36,6 +34,33 @@ proc read_zero_budget_sdc {sdc skipped} {
         rename $command {}
         rename full_$command $command
     }
+}
+
+# List every port bit of the design as clock, input or output
+# A clock port has no data path of its own. Its arrival is part of every
+# setup, hold and clock-to-output arc of the model, so the data ports cover
+# it and it is listed without figures.
+proc port_bits {} {
+    set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+    set bits {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        lappend bits [list $name [expr {$name in $data_inputs ? "input" : "clock"}]]
+    }
+    foreach port [all_outputs] {
+        lappend bits [list [get_full_name $port] output]
+    }
+    return [lsort -dictionary -index 0 $bits]
+}
+
+# Give the worst slack from an input or to an output, or untimed
+proc port_slack {name kind side} {
+    set direction [expr {$kind eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $direction [get_ports $name] -path_delay $side -sort_by_slack]
+    if {![llength $paths]} {
+        return untimed
+    }
+    return [format %.2f [sta::time_sta_ui [[lindex $paths 0] slack]]]
 }
 
 if {$view eq "check"} {
@@ -168,28 +193,89 @@ if {$view eq "check-model"} {
     set_propagated_clock [all_clocks]
     set_operating_conditions -analysis_type on_chip_variation
 
-    # Compare with the flat figures
-    set failed 0
-    set limit 5.0
+    # Read the flat figures
     set figures [open $work_dir/flat_$corner.txt]
-    puts [format "%-14s %-4s %-7s %10s %10s %8s" port side kind flat model diff]
+    set flat {}
     while {[gets $figures line] >= 0} {
-        lassign $line port side kind flat_slack flat_arrival
-        if {$kind eq "input"} {
-            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
-        } else {
-            set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
-        }
-        set model_slack [sta::time_sta_ui [$path slack]]
-        set difference [expr {$model_slack - $flat_slack}]
-        set mark [expr {abs($difference) <= $limit ? "" : "  FAIL"}]
-        if {$mark ne ""} {
-            incr failed
-        }
-        puts [format "%-14s %-4s %-7s %10.2f %10.2f %8.2f%s" $port $side $kind $flat_slack $model_slack $difference $mark]
+        lassign $line name kind side slack
+        dict set flat "$name $kind $side" $slack
     }
     close $figures
-    puts "handoff: $corner model within $limit ps of flat timing at [expr {22 - $failed}] of 22 port ends, $failed failed"
+
+    # Compare the model with flat timing at every port bit
+    # A bit timed in one and untimed in the other fails, and so does a bit
+    # that only one of them lists.
+    set limit 5.0
+    set failed 0
+    set compared 0
+    set untimed 0
+    set clocks 0
+    set bus_figures {}
+    foreach bit [port_bits] {
+        lassign $bit name kind
+        set sides [expr {$kind eq "clock" ? "-" : "max min"}]
+        foreach side $sides {
+            set key "$name $kind $side"
+            set bus [regsub {\[\d+\]$} $name ""]
+            if {![dict exists $bus_figures $bus]} {
+                dict set bus_figures $bus {bits {} ends 0 untimed 0 failed 0 max {} min {}}
+            }
+            dict set bus_figures $bus bits $name 1
+            if {$kind eq "clock"} {
+                set result [expr {[dict exists $flat $key] ? "clock" : "FAIL missing from flat record"}]
+                set flat_slack -
+                set model_slack -
+                set difference -
+            } else {
+                set model_slack [port_slack $name $kind $side]
+                set flat_slack [expr {[dict exists $flat $key] ? [dict get $flat $key] : "missing"}]
+                set difference -
+                if {$flat_slack eq "missing"} {
+                    set result "FAIL missing from flat record"
+                } elseif {$flat_slack eq "untimed" && $model_slack eq "untimed"} {
+                    set result untimed
+                } elseif {$flat_slack eq "untimed" || $model_slack eq "untimed"} {
+                    set result "FAIL timed in one only"
+                } else {
+                    set difference [format %.2f [expr {$model_slack - $flat_slack}]]
+                    set result [expr {abs($difference) <= $limit ? "pass" : "FAIL"}]
+                    set worst [dict get $bus_figures $bus $side]
+                    if {$worst eq "" || abs($difference) > abs($worst)} {
+                        dict set bus_figures $bus $side $difference
+                    }
+                }
+            }
+            dict unset flat $key
+            switch -glob -- $result {
+                clock { incr clocks }
+                untimed { incr untimed; dict update bus_figures $bus figures { dict incr figures untimed } }
+                pass { incr compared }
+                FAIL* { incr failed; dict update bus_figures $bus figures { dict incr figures failed } }
+            }
+            dict update bus_figures $bus figures { dict incr figures ends }
+            puts [format "%-16s %-6s %-4s %10s %10s %8s  %s" $name $kind $side $flat_slack $model_slack $difference $result]
+        }
+    }
+    foreach key [dict keys $flat] {
+        puts [format "%-16s %-6s %-4s %10s %10s %8s  %s" {*}$key [dict get $flat $key] - - "FAIL missing from the model"]
+        incr failed
+    }
+
+    # Summarize each port bus
+    # The worst difference is the model's slack less the flat slack, so a
+    # positive figure is an optimistic model.
+    puts [format "%-12s %5s %6s %8s %10s %10s %7s" bus bits ends untimed "worst max" "worst min" failed]
+    dict for {bus figures} $bus_figures {
+        set worst {}
+        foreach side {max min} {
+            set difference [dict get $figures $side]
+            lappend worst [expr {$difference eq "" ? "-" : [format %.2f $difference]}]
+        }
+        puts [format "%-12s %5d %6d %8d %10s %10s %7d" $bus [dict size [dict get $figures bits]] \
+            [dict get $figures ends] [dict get $figures untimed] {*}$worst [dict get $figures failed]]
+    }
+    puts "handoff: $corner model within $limit ps of flat timing at $compared timed port ends,\
+$untimed untimed in both, $clocks clock ports, $failed failed"
     exit [expr {$failed > 0}]
 }
 
@@ -301,20 +387,24 @@ if {$view eq "abstract"} {
     close $out
     puts "handoff: abstract and constraints written"
 } else {
-    # Record the flat port figures
+    # Record the flat figures at every port bit
     set figures [open $work_dir/flat_$view.txt w]
-    foreach side {max min} {
-        foreach port $checked_inputs {
-            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
-            puts $figures [format "%s %s input %.2f" $port $side [sta::time_sta_ui [$path slack]]]
+    set timed 0
+    set untimed 0
+    foreach bit [port_bits] {
+        lassign $bit name kind
+        if {$kind eq "clock"} {
+            puts $figures [list $name clock - -]
+            continue
         }
-        foreach port $checked_outputs {
-            set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
-            puts $figures [format "%s %s output %.2f %.2f" $port $side [sta::time_sta_ui [$path slack]] \
-                [sta::time_sta_ui [$path data_arrival_time]]]
+        foreach side {max min} {
+            set slack [port_slack $name $kind $side]
+            puts $figures [list $name $kind $side $slack]
+            incr [expr {$slack eq "untimed" ? "untimed" : "timed"}]
         }
     }
     close $figures
+    puts "handoff: $view flat slack recorded at $timed port ends, $untimed untimed"
 
     # Fold the derates into the delays
     # write_timing_model drops every derate from the clock-to-output arcs, on
