@@ -114,7 +114,9 @@ handoff-view-%:
 # Read the views back
 # OpenROAD reads the abstract and OpenSTA each timing view, so that every view
 # passes a reader other than the one that wrote it. The views then go out to
-# other teams, so none may name a folder of the machine that wrote it.
+# other teams, so none may name a folder of the machine that wrote it. Each
+# model check writes its table of every port bit to its work log and prints
+# the summary of each port bus.
 handoff-check:
 	$(HANDOFF_RUN) HANDOFF_VIEW=check openroad -no_init -no_splash -threads $(HANDOFF_THREADS) \
 	    -exit $(HANDOFF_ROOT)/flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/check.log | grep "^PASS\|^FAIL\|^handoff:\|rror"
@@ -122,7 +124,8 @@ handoff-check:
 	@failed=0; for corner in $(HANDOFF_CORNERS); do \
 	    $(HANDOFF_RUN) HANDOFF_VIEW=check-model HANDOFF_CORNER=$$corner \
 	        sta -no_splash -exit $(HANDOFF_ROOT)/flow/handoff.tcl > $(HANDOFF_WORK)/check_$$corner.log 2>&1; \
-	    sed -n '/^port /,$$p' $(HANDOFF_WORK)/check_$$corner.log; \
+	    echo "handoff: $$corner model against flat timing, every port bit in $(HANDOFF_WORK)/check_$$corner.log"; \
+	    sed -n '/^bus /,$$p' $(HANDOFF_WORK)/check_$$corner.log; \
 	    grep -q "^handoff: .* 0 failed$$" $(HANDOFF_WORK)/check_$$corner.log || failed=$$((failed + 1)); \
 	done; \
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_handoff_names.py $(HANDOFF_NAME) $(HANDOFF_DIR) \
