@@ -269,7 +269,11 @@ if {$view eq "check-model"} {
         set worst {}
         foreach side {max min} {
             set difference [dict get $figures $side]
-            lappend worst [expr {$difference eq "" ? "-" : [format %.2f $difference]}]
+            if {$difference eq ""} {
+                lappend worst -
+            } else {
+                lappend worst [format %.2f $difference]
+            }
         }
         puts [format "%-12s %5d %6d %8d %10s %10s %7d" $bus [dict size [dict get $figures bits]] \
             [dict get $figures ends] [dict get $figures untimed] {*}$worst [dict get $figures failed]]
