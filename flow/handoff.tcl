@@ -222,13 +222,19 @@ if {$view eq "check-model"} {
             }
             dict set bus_figures $bus bits $name 1
             if {$kind eq "clock"} {
-                set result [expr {[dict exists $flat $key] ? "clock" : "FAIL missing from flat record"}]
+                set result "FAIL missing from flat record"
+                if {[dict exists $flat $key]} {
+                    set result clock
+                }
                 set flat_slack -
                 set model_slack -
                 set difference -
             } else {
                 set model_slack [port_slack $name $kind $side]
-                set flat_slack [expr {[dict exists $flat $key] ? [dict get $flat $key] : "missing"}]
+                set flat_slack missing
+                if {[dict exists $flat $key]} {
+                    set flat_slack [dict get $flat $key]
+                }
                 set difference -
                 if {$flat_slack eq "missing"} {
                     set result "FAIL missing from flat record"
