@@ -12,7 +12,8 @@ ECO 1, worked through against the RTL and its patch. Each of these is fixed in
 the patch or in the interface specification, and the runs named for them are
 those of the patched testbench, in which each new test follows one released
 run, since the sign-off takes twelve runs at most. Cases 34 to 36 come from
-the review of the speed grade ``soapberry_tc_f900``.
+the review of the speed grade ``soapberry_tc_f900``, and case 38 from the
+hand-off check of its timing models.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +399,23 @@ the review of the speed grade ``soapberry_tc_f900``.
        multiplier stage (-83.3 ps), and the product add stood at +17.7 ps.
      - Run record f900-close-1, with the worst routed paths before and after
        the closing step.
+   * - 38
+     - The hand-off timing model leaves out arcs from one output of a cell to
+       another, and the check of the models sampled one bit of six inputs and
+       five outputs. On the speed grade the worst path from ``cmd_valid``
+       runs through the full adder ``u_cmd_port._102_`` from CI to CON and on
+       from CON to SN, so its slow model was 7.12 ps optimistic on that setup
+       check, and a port path through an unsampled bit would have gone
+       unseen.
+     - medium
+     - The speed grade's flow replaces every full adder on a combinational
+       path from an input port or to an output port by XOR2, XNOR2, MAJ and
+       INV cells of its flavor after the floorplan. FAx1 is the only usable
+       cell with such an arc, since HAxp5 is barred. The model check covers
+       every data port bit, setup and hold, at every corner, and fails on a
+       bit timed on one side only. At every bit it also fails at the two
+       reset ports of every design, which stay open on their own.
+     - Run handoff-model-1, with the check of every design's models at every
+       port bit before the change and of the rebuilt speed grade after it,
+       and the sign-off's timing, equivalence and RTL checks of the rebuilt
+       layout.

@@ -144,8 +144,32 @@ already carry the derates (written as SDF, scaled and annotated again), with
 the derates themselves removed. The output buffers at the ports are the
 exception, because an annotated delay there has the port load counted twice.
 Their own delay is therefore not derated, so the clock-to-output arcs are
-short of flat timing by 5% of that one stage. ``make handoff`` fails when any
-checked port differs from flat timing by more than 5 ps.
+short of flat timing by 5% of that one stage.
+
+Each view's session also records the flat setup and hold slack of every data
+port bit with every port budget at 0, and ``make handoff`` times each model
+alone under the same constraints and compares the two. It fails when a port
+bit differs by more than 5 ps in either check, when a bit is timed in one
+and untimed in the other, or when a bit is missing on either side. Bits that
+neither one times (``scan_en`` and ``test_mode``, held at 0, hold from the
+reset ports and the 26 unread ``cmd_data`` bits) are counted as untimed. The
+clock ports ``core_clk`` and ``ring_clk`` are listed without figures, because
+their arrival is part of every setup, hold and clock-to-output arc of the
+model and so is checked through the data ports. The row of every port bit is
+written to ``work/check_CORNER.log`` beside the views, and the console shows
+the worst difference of each port bus.
+
+The model writer leaves out every arc from one output of a cell to another.
+In the ASAP7 library only the full adder FAx1 and the half adder HAxp5 have
+such arcs, and HAxp5 is never used. A port path through the arc from CON to
+SN of a full adder is therefore shorter in the model than in flat timing.
+The speed grade's flow replaces every full adder on a combinational path from
+an input port or to an output port by XOR2, XNOR2, MAJ and INV cells of the
+same flavor right after the floorplan (``flow/boundary_adders.tcl``), so its
+port paths hold no such arc. The released designs keep their layouts. Each
+has five full adders on port paths (from ``cmd_valid`` and ``res_ready``),
+but their worst port paths do not take the arc, and their models agree with
+flat timing at those ports within 0.01 ps.
 
 Paths between ports and internal registers are modelled. The paths from the
 reset ports to the outputs carry a ``set_max_delay`` in the block's
@@ -190,14 +214,17 @@ memories are characterized.
 Power and IR drop figures rest on estimated macro power, so they are
 estimates.
 
-The clock-to-output arcs are optimistic by up to 3 ps at SS, 1.4 ps at FF and
-2 ps at TT, which is the missing derate of the output buffers. The input checks
-agree with flat timing to within 0.01 ps, but for one port of the speed
-grade.
+The clock-to-output arcs are optimistic by up to 3.6 ps at SS, 1.9 ps at FF
+and 2.4 ps at TT, which is the missing derate of the output buffers. The
+input checks agree with flat timing within 0.1 ps, except at the reset ports
+(run handoff-model-1).
 
-On ``soapberry_tc_f900`` the setup check of ``cmd_valid`` is 7.12 ps
-optimistic in the slow model, 4.57 ps in the typical and 3.44 ps in the fast
-one, so ``make handoff`` fails on it. Its worst flat path runs through a full
-adder's arc from one output to the other (CON to SN), which the model leaves
-out. Keep 7.2 ps of margin on ``cmd_valid`` at the SM when you time the speed
-grade with its models.
+The setup checks of ``core_rst_n`` and ``ring_rst_n`` are optimistic in every
+model, by up to 281 ps and 110 ps at SS (run handoff-model-1), so ``make
+handoff`` fails on them in every design. Each reset port drives the first stage of its reset
+synchronizer, and the constraints bound that path by a ``set_max_delay`` with
+``-ignore_clock_latency`` (1,250 ps, and 1,111 ps on the speed grade). The
+model turns the bound into a setup check against its clock pin, with the
+block's own clock arrival at the synchronizer inside it, so the latency that
+flat timing leaves out returns as slack. Keep the delay from your reset driver
+to these pins within the bound instead of timing it with the models.
