@@ -72,6 +72,8 @@ signoff-10   release 1.3,       +55.7,  0       +11.4, 0, 0,    \-    6,641,  36
              ECO designs; the   +33.3           +11.2                 6,998
              speed grade open
              on its bench
+handoff-     GDS, sign-off      +20.2   0       +10.7  6 edges  0     6,987   5e776fc
+model-1      timing and logic
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named
