@@ -249,5 +249,8 @@ The rebuilt speed grade's whole sign-off was not run: lock, design, bench,
 coverage, mutants, gate simulation, size, structure, crossings, placement,
 macros, grid, routing, antenna, power, drop, DRC, LVS, rebuilt, levels,
 goals, faults and the record, so ``runs/signoff.csv`` still holds the
-earlier layout's figures. The ECO designs' extraction ran alone (``--only
-parasitics``), without the rest of their sign-off.
+earlier layout's figures. Its setup and hold slack (+33.3 and +11.2 ps) lie
+more than 2% from the new layout's, so the record check fails on the speed
+grade until a record run writes them again. The routed grid gives the same
+power sources as ``signoff/power_sources.toml``. The ECO designs' extraction
+ran alone (``--only parasitics``), without the rest of their sign-off.
