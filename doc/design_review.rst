@@ -12,8 +12,9 @@ ECO 1, worked through against the RTL and its patch. Each of these is fixed in
 the patch or in the interface specification, and the runs named for them are
 those of the patched testbench, in which each new test follows one released
 run, since the sign-off takes twelve runs at most. Cases 34 to 36 come from
-the review of the speed grade ``soapberry_tc_f900``, and case 37 from the
-review of its failing testbench runs.
+the review of the speed grade ``soapberry_tc_f900``, case 37 from the
+review of its failing testbench runs, and case 38 from the hand-off check
+of its timing models.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +425,23 @@ review of its failing testbench runs.
        byte at the second edge and on one that drops it at the third (run
        bench-ring-1), and the whole testbench passes at five core periods
        from 1.0 to 1.4 ns (run bench-ring-1).
+   * - 38
+     - The hand-off timing model leaves out arcs from one output of a cell to
+       another, and the check of the models sampled one bit of six inputs and
+       five outputs. On the speed grade the worst path from ``cmd_valid``
+       runs through the full adder ``u_cmd_port._102_`` from CI to CON and on
+       from CON to SN, so its slow model was 7.12 ps optimistic on that setup
+       check, and a port path through an unsampled bit would have gone
+       unseen.
+     - medium
+     - The speed grade's flow replaces every full adder on a combinational
+       path from an input port or to an output port by XOR2, XNOR2, MAJ and
+       INV cells of its flavor after the floorplan. FAx1 is the only usable
+       cell with such an arc, since HAxp5 is barred. The model check covers
+       every data port bit, setup and hold, at every corner, and fails on a
+       bit timed on one side only. At every bit it also fails at the two
+       reset ports of every design, which stay open on their own.
+     - Run handoff-model-1, with the check of every design's models at every
+       port bit before the change and of the rebuilt speed grade after it,
+       and the sign-off's timing, equivalence and RTL checks of the rebuilt
+       layout.
