@@ -53,6 +53,21 @@ proc port_bits {} {
     return [lsort -dictionary -index 0 $bits]
 }
 
+# Reset ports, bounded outside the models
+set reset_ports {core_rst_n ring_rst_n}
+
+# Tell whether a port has no arc in the model
+# A bound on such a port ends at the model's input pin with no clock, while
+# a setup check of the model ends there against a clock.
+proc port_has_no_arc {name} {
+    foreach path [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        if {[get_full_name [get_property $path endpoint]] ne "block/$name" || [get_property $path endpoint_clock] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Give the worst slack from an input or to an output, or untimed
 proc port_slack {name kind side} {
     set direction [expr {$kind eq "input" ? "-from" : "-to"}]
@@ -210,6 +225,7 @@ if {$view eq "check-model"} {
     set compared 0
     set untimed 0
     set clocks 0
+    set bounded 0
     set bus_figures {}
     foreach bit [port_bits] {
         lassign $bit name kind
@@ -240,6 +256,12 @@ if {$view eq "check-model"} {
                     set result "FAIL missing from flat record"
                 } elseif {$flat_slack eq "untimed" && $model_slack eq "untimed"} {
                     set result untimed
+                } elseif {$name in $::reset_ports} {
+                    set result "FAIL reset port has an arc in the model or is untimed in flat timing"
+                    if {[port_has_no_arc $name] && $flat_slack ne "untimed"} {
+                        set result bound
+                        set model_slack "no arc"
+                    }
                 } elseif {$flat_slack eq "untimed" || $model_slack eq "untimed"} {
                     set result "FAIL timed in one only"
                 } else {
@@ -254,6 +276,7 @@ if {$view eq "check-model"} {
             dict unset flat $key
             switch -glob -- $result {
                 clock { incr clocks }
+                bound { incr bounded }
                 untimed { incr untimed; dict update bus_figures $bus figures { dict incr figures untimed } }
                 pass { incr compared }
                 FAIL* { incr failed; dict update bus_figures $bus figures { dict incr figures failed } }
@@ -285,7 +308,8 @@ if {$view eq "check-model"} {
             [dict get $figures ends] [dict get $figures untimed] {*}$worst [dict get $figures failed]]
     }
     puts "handoff: $corner model within $limit ps of flat timing at $compared timed port ends,\
-$untimed untimed in both, $clocks clock ports, $failed failed"
+$untimed untimed in both,\
+$bounded reset port ends bounded by the constraints alone, $clocks clock ports, $failed failed"
     exit [expr {$failed > 0}]
 }
 
@@ -494,6 +518,13 @@ if {$view eq "abstract"} {
     file delete $sdf $sdf.derated
     puts "handoff: $view delays derated on $scaled arcs, [dict size $port_drivers] port drivers left as calculated"
     report_annotated_delay -to_out_ports
+
+    # Leave the reset ports out of the model
+    # Their bound is a set_max_delay with -ignore_clock_latency, which the
+    # model writer turns into a setup check against the clock pin with the
+    # block's own clock arrival inside it, some 280 ps optimistic. The bound
+    # stays in the constraints view and the integration notes instead.
+    set_false_path -from [get_ports $reset_ports]
 
     # Write the timing model of this corner
     write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib
