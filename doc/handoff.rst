@@ -171,10 +171,31 @@ has five full adders on port paths (from ``cmd_valid`` and ``res_ready``),
 but their worst port paths do not take the arc, and their models agree with
 flat timing at those ports within 0.01 ps.
 
-Paths between ports and internal registers are modelled. The paths from the
-reset ports to the outputs carry a ``set_max_delay`` in the block's
-constraints, and such exceptions are not carried into the models, so the
-models time those paths against the clock and are too tight there.
+Paths between ports and internal registers are modelled, except those from
+the reset ports. Each reset port drives the first stage of its reset
+synchronizer, and the constraints bound that path by a ``set_max_delay``
+with ``-ignore_clock_latency`` (1,250 ps, and 1,111 ps on the speed grade),
+and the paths from the reset ports to the outputs by 5,000 ps. The model
+writer turns such a bound into a setup check against the clock pin with the
+block's own clock arrival inside it, which made the check 37 to 281 ps
+optimistic at SS (run handoff-model-1). Each view's session therefore sets
+a false path from ``core_rst_n`` and ``ring_rst_n`` before it writes the
+model, so the models carry no arc from them. The model check passes a reset
+port only when the model has no clocked check on it and flat timing times
+it, and it fails on the earlier views. You bound the delay from your reset
+driver to these pins with the block's constraints instead. The flat slack
+at each pin at SS, with every port budget at 0, is the delay that your
+reset path may take up to the pin (run handoff-model-2):
+
+=========================== ================ ================
+Design                      ``core_rst_n``   ``ring_rst_n``
+=========================== ================ ================
+``soapberry_tc``            1,158.2 ps       1,150.6 ps
+``soapberry_tc_eco1``       1,136.7 ps       1,150.6 ps
+``soapberry_tc_m32``        1,193.4 ps       1,183.0 ps
+``soapberry_tc_m32_eco1``   1,193.4 ps       1,183.0 ps
+``soapberry_tc_f900``       1,053.4 ps       972.3 ps
+=========================== ================ ================
 
 Constraints
 -----------
@@ -216,15 +237,5 @@ estimates.
 
 The clock-to-output arcs are optimistic by up to 3.6 ps at SS, 1.9 ps at FF
 and 2.4 ps at TT, which is the missing derate of the output buffers. The
-input checks agree with flat timing within 0.1 ps, except at the reset ports
-(run handoff-model-1).
+input checks agree with flat timing within 0.1 ps (run handoff-model-1).
 
-The setup checks of ``core_rst_n`` and ``ring_rst_n`` are optimistic in every
-model, by up to 281 ps and 110 ps at SS (run handoff-model-1), so ``make
-handoff`` fails on them in every design. Each reset port drives the first stage of its reset
-synchronizer, and the constraints bound that path by a ``set_max_delay`` with
-``-ignore_clock_latency`` (1,250 ps, and 1,111 ps on the speed grade). The
-model turns the bound into a setup check against its clock pin, with the
-block's own clock arrival at the synchronizer inside it, so the latency that
-flat timing leaves out returns as slack. Keep the delay from your reset driver
-to these pins within the bound instead of timing it with the models.

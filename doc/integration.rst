@@ -52,7 +52,10 @@ Ports                        Clock         Budget outside the block
 The speed grade ``soapberry_tc_f900`` runs ``core_clk`` at 900 MHz with the
 same budgets in ps, so the SM's logic at each port must meet them at the
 shorter period. In scan shift both run at 100 MHz. The resets are asynchronous inputs that the
-block synchronizes itself. ``test_mode`` is static.
+block synchronizes itself. The block's constraints bound each reset pin to
+its first synchronizer stage by one core period, and the timing models carry
+no arc from the reset pins, so you keep your reset driver within what the
+hand-off notes give for each pin. ``test_mode`` is static.
 
 Power
 -----

@@ -77,6 +77,8 @@ bench-ring-1 bench at five core \-      \-      \-     \-       \-    \-      32
              mutants
 handoff-     GDS, sign-off      +20.2   0       +10.7  6 edges  0     6,987   5e776fc
 model-1      timing and logic
+handoff-     hand-off views     \-      \-      \-     \-       \-    \-      7f3d4ab
+model-2      of five designs
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named
