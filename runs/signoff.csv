@@ -33,18 +33,24 @@ soapberry_tc_eco1,setup_slack_ns,0.055746
 soapberry_tc_eco1,synth_cells,34680
 soapberry_tc_eco1,timed_endpoints,36726
 soapberry_tc_eco1,wire_length_um,513636
-soapberry_tc_f900,cell_area_um2,6997.67
+soapberry_tc_f900,bench_multipliers,16
+soapberry_tc_f900,bench_pass_cycles,33041
+soapberry_tc_f900,bench_step_latency_cycles,15
+soapberry_tc_f900,cell_area_um2,6986.78
 soapberry_tc_f900,core_area_um2,51683.5
 soapberry_tc_f900,die_area_um2,52670.2
-soapberry_tc_f900,excepted_endpoints,14664
+soapberry_tc_f900,excepted_endpoints,14668
 soapberry_tc_f900,exceptions,13
-soapberry_tc_f900,hold_slack_ns,0.011205
+soapberry_tc_f900,hold_slack_ns,0.010683
 soapberry_tc_f900,max_delays_ns,7.361
+soapberry_tc_f900,pass_overhead_cycles,273
+soapberry_tc_f900,pass_time_ns,36708.6
 soapberry_tc_f900,period_ns,1.111
-soapberry_tc_f900,setup_slack_ns,0.033329
+soapberry_tc_f900,power_mw,169.232
+soapberry_tc_f900,setup_slack_ns,0.020227
 soapberry_tc_f900,synth_cells,35576
-soapberry_tc_f900,timed_endpoints,36725
-soapberry_tc_f900,wire_length_um,531269
+soapberry_tc_f900,timed_endpoints,36727
+soapberry_tc_f900,wire_length_um,542032
 soapberry_tc_m32,bench_multipliers,32
 soapberry_tc_m32,bench_pass_cycles,16657
 soapberry_tc_m32,bench_step_latency_cycles,13
