@@ -79,6 +79,8 @@ handoff-     GDS, sign-off      +20.2   0       +10.7  6 edges  0     6,987   5e
 model-1      timing and logic
 handoff-     hand-off views     \-      \-      \-     \-       \-    \-      7f3d4ab
 model-2      of five designs
+f900-        sign-off, record   +20.2   0       +10.7  \-       0     6,987   31ce961
+signoff-2    of the speed grade
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named
@@ -117,4 +119,4 @@ The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
 tile, by the record part of signoff-8 for the derivative, and by the record
 runs of eco1-tile-1 and eco1-m32-1 for the two ECO designs, and by run
-f900-signoff-1 for the speed grade.
+f900-signoff-2 for the speed grade.
