@@ -4,9 +4,10 @@ f900-signoff-2: record run of the speed grade with the corrected testbench
 ``make DESIGN=soapberry_tc_f900 signoff-command SIGNOFF_FLAGS=--record
 SIGNOFF_CORES=12`` ran on commit 31ce961, on the layout that run
 handoff-model-1 rebuilt with the boundary full adders split (final DEF
-``1f38425e``), with the testbench of run bench-ring-1. It took 30 minutes
-at -j 12 with nothing else on the machine, 6 of them in the last timing
-audit of the shift mode alone. It wrote the speed grade's 18 figures into
+``1f38425e``), with the testbench of run bench-ring-1. It took 36 minutes
+at -j 12, with the hand-off views of the five designs built beside it for
+13 of them, and its last 5 minutes went to a timing audit of the shift mode
+alone. It wrote the speed grade's 18 figures into
 ``runs/signoff.csv`` (commit 16420d0)::
 
     SIGNOFF PASS soapberry_tc_f900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
