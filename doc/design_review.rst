@@ -439,9 +439,14 @@ of its timing models.
        INV cells of its flavor after the floorplan. FAx1 is the only usable
        cell with such an arc, since HAxp5 is barred. The model check covers
        every data port bit, setup and hold, at every corner, and fails on a
-       bit timed on one side only. At every bit it also fails at the two
-       reset ports of every design, which stay open on their own.
+       bit timed on one side only. At every bit it also found the two reset
+       ports of every design optimistic by up to 281 ps, since the model
+       writer turns their bound with ``-ignore_clock_latency`` into a
+       clocked setup check. The models now carry no arc from the reset
+       ports, and the hand-off notes give each pin's budget.
      - Run handoff-model-1, with the check of every design's models at every
        port bit before the change and of the rebuilt speed grade after it,
        and the sign-off's timing, equivalence and RTL checks of the rebuilt
-       layout.
+       layout. Run handoff-model-2 for the reset ports, with the check
+       failing on the earlier views and passing on all five designs, and
+       run f900-signoff-2 for the rebuilt speed grade's sign-off.
