@@ -839,22 +839,29 @@ from the slot adders into resolve (+35.7 ps), and the product add stands at
 no cycle was added, and the step pipeline and its four-cycle windows are the
 released tile's.
 
+The hand-off model check then found the slow model 7.12 ps optimistic at
+``cmd_valid``, whose worst path took a full adder's arc from CON to SN, which
+the model writer leaves out. The flow now splits the full adders on the
+speed grade's port paths into plain cells after the floorplan (run
+handoff-model-1). That cost the ``res_ready`` path 13 ps, and the rebuilt
+layout closed with +20.2 ps at SS (run f900-signoff-2).
+
 ============================== ======================= =======================
 Figure                         ``soapberry_tc``        ``soapberry_tc_f900``
 ============================== ======================= =======================
-setup at SS, func              +55.7 ps at 1.25 ns     +33.3 ps at 1.111 ns
-hold at FF                     +11.4 ps                +11.2 ps
-core skew, insertion           54.2 ps, 327.3 ps       54.8 ps, 320.9 ps
-hold buffers, SLVT             3.06%, 11.87%           4.01%, 12.60%
-cells synthesized, placed      34,724, 48,395          35,600, 52,141
-utilization over the L         52.77%                  53.70%
+setup at SS, func              +55.7 ps at 1.25 ns     +20.2 ps at 1.111 ns
+hold at FF                     +11.4 ps                +10.7 ps
+core skew, insertion           54.2 ps, 327.3 ps       51.0 ps, 323.7 ps
+hold buffers, SLVT             3.06%, 11.87%           3.66%, 12.96%
+cells synthesized, placed      34,724, 48,395          35,600, 52,311
+utilization over the L         52.77%                  53.67%
+power at the workload          150.1 mW                169.2 mW
+drop, VDD and VSS              1.92%, 2.05%            2.16%, 2.30%
 ============================== ======================= =======================
 
 The locked testbench failed every run at 1.111 ns at its first ring frame,
-which it starts at a ring edge where the interface specification has the tile
-drop a start byte (run f900-bench-1). A probe with the first frame one ring
-cycle later passed all twelve runs and measured 169.0 mW at the workload, a
-drop of 2.16% on VDD and 2.29% on VSS, a step latency of 15 cycles and a
-pass of 33,041 cycles. The testbench now follows the specification's drop
-rule and waits for the third ring edge after every ring reset, and the probe
-is retired (run bench-ring-1).
+which it started at a ring edge where the interface specification has the
+tile drop a start byte (run f900-bench-1). The testbench now follows the
+specification's drop rule and waits for the third ring edge after every ring
+reset (run bench-ring-1), and the speed grade passes all twelve runs, with a
+step latency of 15 cycles and a pass of 33,041 cycles (run f900-signoff-2).
