@@ -81,6 +81,7 @@ handoff-     hand-off views     \-      \-      \-     \-       \-    \-      7f
 model-2      of five designs
 f900-        sign-off, record   +20.2   0       +10.7  \-       0     6,987   31ce961
 signoff-2    of the speed grade
+ci-time-1    CI alone, 17 steps \-      \-      \-     \-       \-    \-      16420d0
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named

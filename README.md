@@ -603,21 +603,21 @@ the comparison of the design descriptions once. Then, for the released design
 and the derivative side by side, it runs the sign-off function checks (lock,
 design, bench, coverage, mutants), synthesis and placement through detailed
 placement, the equivalence of the placed netlist with the RTL, the sign-off
-early run on the placed design, and the floorplan and scan check, and then
-the function checks of each design's ECO on the patched copy. Beside them,
-in a stream of its own, it runs the speed grade's function checks on the
-patched copy at 1.111 ns, its flow through detailed placement, its early
-sign-off run and its floorplan and scan check. The speed grade's bench-based
-checks end open there, as in its sign-off, and pass the step. CI leaves the
-speed grade's routing, sign-off and own checks to `make signoff`, which
-takes longer than CI's 20 minutes. It prints a
-closing line `ci: N passed, N failed` (19 steps). On commit eee8014 it
-passed all 19 steps in 27 minutes 24 seconds on this machine's 15 cores,
-with the speed grade's record run, its hand-off views and then a whole
-sign-off running beside it, so its time alone has not been measured since
-the speed grade's stream was added; the 15 steps before took 11 minutes
-33 seconds (commit 6d196b0). The speed grade's function checks passed again
-alone on commit 36279b0, open only on its bench-based checks.
+early run on the placed design, and the floorplan and scan check. Beside
+them, in a stream of its own, it runs the speed grade's function checks on
+the patched copy at 1.111 ns, its flow through detailed placement, its early
+sign-off run and its floorplan and scan check. It prints a closing line
+`ci: N passed, N failed` (17 steps). On commit 16420d0 it passed all 17
+steps in 11 minutes 43 seconds alone on this machine's 15 cores (run ci-time-1), from a
+clean checkout with an empty build folder and no home folder.
+
+CI leaves to `make signoff` the routing, sign-off and own checks of every
+design, and the function checks of the two ECO designs on their patched
+copies. Those ran last in CI, behind their base designs' steps, and with
+the speed grade's stream beside them CI took 24 minutes on commit f78a791,
+over its 20. Each ECO design's sign-off command runs the same checks in
+`make signoff`, and `make ci CI_ECO_STEPS=signoff-function` puts them back
+into CI.
 
 The targets work on the released design (`soapberry_tc`, 16 multipliers) unless
 you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
