@@ -19,8 +19,8 @@ input_hash = $(firstword $(shell { sha256sum $(1) && echo '$(2)'; } | sha256sum)
 # Renew a stage's hash file only when the hash changes, so that its date moves with the content alone
 define renew_hash
 	@mkdir -p $(@D)
-	@echo '$(1)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; echo '$(1)' > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 .PHONY: synth equiv-synth equiv-placed
