@@ -82,6 +82,9 @@ model-2      of five designs
 f900-        sign-off, record   +20.2   0       +10.7  \-       0     6,987   31ce961
 signoff-2    of the speed grade
 ci-time-1    CI alone, 17 steps \-      \-      \-     \-       \-    \-      16420d0
+signoff-11   release 1.3,       +55.7,  0       +11.4, 0, 0,    0     6,641,  064a533
+             five designs       +39.2,          +11.0, 6 edges        9,519,
+             signed off         +20.2           +10.7                 6,987
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named

@@ -12,9 +12,7 @@ you under its own name. Release 1.2 adds revision 1 of both, made by ECO 1 on
 their routed layouts: a CLEAR command that clears the status error bit and a
 revision register. Release 1.3 adds the speed grade `soapberry_tc_f900`,
 revision 1 of the released tile laid out again for 900 MHz in the same
-outline and pins. The speed grade is signed off in its record run
-(f900-signoff-2), and release 1.3's whole sign-off of all five designs is
-running.
+outline and pins. All five are signed off in release 1.3.
 
 | Design | Multipliers | Step interval | Pass | Cells after synthesis | Side |
 |---|---|---|---|---|---|
@@ -42,13 +40,29 @@ resolve stay in the corner. ECO 1 changes 13 cells of the released tile and
 
 ## Release 1.3
 
-Release 1.3 is commit 064a533. Its whole sign-off, run signoff-11 (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout beside the locked limits,
-with an empty build folder), built all five layouts and signed off each
-design with the sign-off command and the project's own checks. It started
-on commit 064a533 and has not ended yet. Its layouts came out byte for byte
-those of release 1.2 for the four released designs, and that of run
-f900-signoff-2 for the speed grade.
+Release 1.3 is commit 064a533, signed off in run signoff-11. `make signoff
+SIGNOFF_FLAGS=--release`, from a clean checkout beside the locked limits
+and with an empty build folder, built all five layouts and signed off each
+design with the sign-off command and the project's own checks. Its last
+lines:
+
+    SIGNOFF PASS soapberry_tc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_f900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: soapberry_tc: 0 of 6 steps failed
+    signoff: soapberry_tc_m32: 0 of 6 steps failed
+    signoff: soapberry_tc_eco1: 0 of 6 steps failed
+    signoff: soapberry_tc_m32_eco1: 0 of 6 steps failed
+    signoff: soapberry_tc_f900: 0 of 7 steps failed
+    signoff: 0 of 31 steps failed
+
+The four layouts of release 1.2 came out byte for byte, and the speed
+grade's came out as in its record run f900-signoff-2. Every design passed
+its own checks: scan shift, reset from an unknown state, the clock report,
+the floorplan and scan check and the hand-off views, and on the speed grade
+the comparison of its abstract with the released tile's.
 
 Release 1.3 adds the speed grade `soapberry_tc_f900`: the released tile at
 900 MHz (1.111 ns), a drop-in for it in the same L outline with the same
@@ -139,7 +153,7 @@ changed. The speed grade's own constraints source the shared file at
 The released tile's figures are release 1.2's (run signoff-9), on the same
 layout, and run signoff-11 measured them again with the corrected testbench
 (below). The speed grade's come from its record run f900-signoff-2, which
-run signoff-11 repeated within the 2% of the record check, and the clock report
+run signoff-11 repeated to the last digit, and the clock report
 on its sign-off extraction.
 
 | Target | Limit | `soapberry_tc` (800 MHz) | `soapberry_tc_f900` (900 MHz) |
@@ -195,8 +209,27 @@ path 13 ps, and the layout closed with +20.2 ps (run f900-signoff-2).
 
 ### The released designs with the corrected testbench
 
-Run signoff-11 measures the bench-based figures of the four released designs
-again with the corrected testbench. It has not ended yet.
+Run signoff-11 measured the bench-based figures of the four released designs
+again with the corrected testbench, on their layouts of release 1.2. No
+figure moved from release 1.2's (run signoff-9):
+
+| Figure | `soapberry_tc` | `soapberry_tc_eco1` | `soapberry_tc_m32` | `soapberry_tc_m32_eco1` |
+|---|---|---|---|---|
+| Line and branch coverage | 99.07%, 98.82% | 99.07%, 98.82% | 99.08%, 98.82% | 99.08%, 98.82% |
+| Mutants caught, all and control | 93.3%, 80% | 93.3%, 80% | 90%, 75% | 90%, 75% |
+| Power at the workload | 150.1 mW | 150.1 mW | 161.6 mW | 161.6 mW |
+| Static IR drop, VDD and VSS | 1.92%, 2.05% | 1.92%, 2.05% | 2.25%, 2.77% | 2.25%, 2.77% |
+| Step latency | 15 cycles | 15 cycles | 13 cycles | 13 cycles |
+| Pass | 33,041 cycles | 33,041 cycles | 16,657 cycles | 16,657 cycles |
+
+The corrected testbench changes only when its ring frames start after a
+ring reset and what its model expects of a frame sampled at the second edge.
+Every released design already took its first frame at the third edge at
+1.25 ns, so the workload and its power are as before. The line and branch
+counts are those of release 1.3's first whole sign-off on the released
+bench (run signoff-10, 747 of 754 lines on the released tile), so the new
+test `ring_reset_drop` reaches no line or branch that the other runs leave
+uncovered.
 
 ### What stays open
 
@@ -591,17 +624,18 @@ Closed:
 - The speed grade `soapberry_tc_f900` from synthesis at 1.111 ns through
   routing, GDS and the hand-off views under its own name, closed at
   1.111 ns with its pins and outline held to the released tile's, and
-  signed off in its record run (runs f900-close-1, handoff-model-1 and
-  f900-signoff-2).
+  signed off in its record run and in release 1.3 (runs f900-close-1,
+  handoff-model-1, f900-signoff-2 and signoff-11).
 - The hand-off timing models of all five designs agree with flat timing
   within 5 ps at every port bit and every corner, with no arc from the reset
   ports (runs handoff-model-1 and handoff-model-2).
 - CI takes 11 minutes 43 seconds alone (run ci-time-1).
+- All five designs signed off together in release 1.3 (run signoff-11),
+  with the four layouts of release 1.2 byte for byte.
 
-Open: release 1.3's whole sign-off (run signoff-11) had not ended when
-this was written. The items of the earlier releases that stay open are
-listed under release 1.3, each with its reason. The figures of this README
-are those of the runs that each row or sentence names.
+Open: the items under release 1.3, each with its reason. No limit of any
+design is missed. The figures of this README are those of run signoff-11 on
+commit 064a533 unless a row or sentence names another run.
 
 ## Building and testing
 
