@@ -15,7 +15,14 @@ Stream               Function checks   Place   Equivalence   Early run      Floo
 ==================== ================= ======= ============= ============== ===============
 
 The shared steps (model check, unit benches and design descriptions) took
-19 s before the streams. The speed grade's function checks now run the
+19 s before the streams.
+
+The same run on commit e037992, release 1.3's documentation head after the
+whole sign-off, passed 17 of 17 steps in 697 s (11 minutes 37 seconds),
+alone, with the released tile's stream again the last to end (349, 80, 20,
+216 and 13 s). The commits between 16420d0 and e037992 change the
+documents, the run records and the input-hash renewal of the make include
+only. The speed grade's function checks now run the
 whole bench, coverage and mutants at 1.111 ns, where on commit f78a791 they
 stopped at the first failed run.
 

@@ -629,7 +629,7 @@ Closed:
 - The hand-off timing models of all five designs agree with flat timing
   within 5 ps at every port bit and every corner, with no arc from the reset
   ports (runs handoff-model-1 and handoff-model-2).
-- CI takes 11 minutes 43 seconds alone (run ci-time-1).
+- CI takes 11 minutes 37 seconds alone (run ci-time-1).
 - All five designs signed off together in release 1.3 (run signoff-11),
   with the four layouts of release 1.2 byte for byte.
 
@@ -652,9 +652,11 @@ early run on the placed design, and the floorplan and scan check. Beside
 them, in a stream of its own, it runs the speed grade's function checks on
 the patched copy at 1.111 ns, its flow through detailed placement, its early
 sign-off run and its floorplan and scan check. It prints a closing line
-`ci: N passed, N failed` (17 steps). On commit 16420d0 it passed all 17
-steps in 11 minutes 43 seconds alone on this machine's 15 cores (run ci-time-1), from a
-clean checkout with an empty build folder and no home folder.
+`ci: N passed, N failed` (17 steps). On commit e037992, release 1.3's
+documentation head, it passed all 17 steps in 11 minutes 37 seconds alone
+on this machine's 15 cores, from a clean checkout with an empty build
+folder and no home folder, and in 11 minutes 43 seconds on commit 16420d0
+(run ci-time-1).
 
 CI leaves to `make signoff` the routing, sign-off and own checks of every
 design, and the function checks of the two ECO designs on their patched
