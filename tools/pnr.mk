@@ -55,7 +55,7 @@ pnr_taps_steps = do-2_3_floorplan_tapcell
 pnr_taps_output = $(PNR_RESULTS)/2_3_floorplan_tapcell.odb
 
 pnr_grid_after = taps
-pnr_grid_inputs = $(PNR_ROOT)/flow/pdn.tcl $(PNR_ROOT)/flow/pins.tcl
+pnr_grid_inputs = $(PNR_ROOT)/flow/pdn.tcl $(PNR_ROOT)/flow/pins.tcl $(addprefix $(PNR_ROOT)/,$(GRID_SCRIPTS))
 pnr_grid_steps = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 pnr_grid_output = $(PNR_RESULTS)/2_floorplan.odb
 
@@ -82,7 +82,7 @@ PNR_CTS_ARGS = -max_skew 40 -max_slew 60
 
 pnr_cts_after = detail
 pnr_cts_inputs = $(PNR_ROOT)/flow/cts_setup.tcl $(PNR_ROOT)/flow/cts_finish.tcl $(PNR_ROOT)/flow/post_cts.tcl \
-	$(PNR_ROOT)/flow/report_stage.tcl
+	$(PNR_ROOT)/flow/report_stage.tcl $(addprefix $(PNR_ROOT)/,$(CTS_SCRIPTS))
 pnr_cts_steps = do-4_1_cts do-4_cts pnr-tree-sdc.4_cts pnr-report.cts
 pnr_cts_output = $(PNR_RESULTS)/4_cts.odb
 
