@@ -22,8 +22,17 @@ ECO_DESIGNS := $(addsuffix _eco1,$(DESIGNS))
 # pins, with revision 1's function: it is built from the patched copy of
 # ECO 1 by the full flow, under its own name.
 GRADE_DESIGNS := soapberry_tc_f900
-ifeq ($(filter $(DESIGN),$(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS)),)
-$(error DESIGN=$(DESIGN) is none of $(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS))
+
+# Base B of the speed grade and its metal-only ECO
+# soapberry_tc_f900b is the speed grade laid out again with a field of spare
+# cells, from the same netlist, constraints, outline and pins. ECO 2 changes
+# its function in the metal and via layers alone, on spare cells, and reads
+# the RTL and bench with the patches of eco/eco1 and eco/eco2.
+SPARE_DESIGNS := soapberry_tc_f900b
+METAL_ECO_DESIGNS := soapberry_tc_f900b_eco2
+ALL_DESIGNS := $(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS) $(SPARE_DESIGNS) $(METAL_ECO_DESIGNS)
+ifeq ($(filter $(DESIGN),$(ALL_DESIGNS)),)
+$(error DESIGN=$(DESIGN) is none of $(ALL_DESIGNS))
 endif
 
 # Settings of each design
@@ -56,6 +65,26 @@ design_pictures.soapberry_tc_f900 := layout_f900
 design_macros.soapberry_tc_f900 := 24
 design_grade_of.soapberry_tc_f900 := soapberry_tc
 design_floorplan_scripts.soapberry_tc_f900 := flow/f900/post_floorplan.tcl flow/boundary_adders.tcl
+design_build.soapberry_tc_f900b := build/f900b
+design_json.soapberry_tc_f900b := design_f900b.json
+design_flow.soapberry_tc_f900b := flow/f900b/config.mk
+design_power.soapberry_tc_f900b := signoff/power_sources.toml
+design_pictures.soapberry_tc_f900b := layout_f900b
+design_macros.soapberry_tc_f900b := 24
+design_grade_of.soapberry_tc_f900b := soapberry_tc
+design_floorplan_scripts.soapberry_tc_f900b := flow/f900/post_floorplan.tcl flow/boundary_adders.tcl
+design_grid_scripts.soapberry_tc_f900b := flow/f900b/post_pdn.tcl flow/spares.tcl
+design_cts_scripts.soapberry_tc_f900b := flow/f900b/post_cts.tcl
+design_spares.soapberry_tc_f900b := yes
+design_build.soapberry_tc_f900b_eco2 := build/f900b/eco2
+design_json.soapberry_tc_f900b_eco2 := design_f900b_eco2.json
+design_pictures.soapberry_tc_f900b_eco2 := layout_f900b_eco2
+design_base.soapberry_tc_f900b_eco2 := soapberry_tc_f900b
+design_eco.soapberry_tc_f900b_eco2 := eco2
+design_handoff_name.soapberry_tc_f900b_eco2 := soapberry_tc_f900b_eco2
+design_spares.soapberry_tc_f900b_eco2 := yes
+$(foreach setting,flow power macros grade_of grid_scripts cts_scripts,\
+    $(eval design_$(setting).soapberry_tc_f900b_eco2 := $(design_$(setting).soapberry_tc_f900b)))
 
 BUILD := $(design_build.$(DESIGN))
 DESIGN_JSON := $(design_json.$(DESIGN))
@@ -66,13 +95,21 @@ PICTURES := $(design_pictures.$(DESIGN))
 ECO_BASE := $(design_base.$(DESIGN))
 GRADE_OF := $(design_grade_of.$(DESIGN))
 FLOORPLAN_SCRIPTS := $(design_floorplan_scripts.$(DESIGN))
-ECO_SOURCE := build/eco1/src
+GRID_SCRIPTS := $(design_grid_scripts.$(DESIGN))
+CTS_SCRIPTS := $(design_cts_scripts.$(DESIGN))
+SPARES := $(design_spares.$(DESIGN))
+# The ECO whose patched copy a design reads: ECO 2's copy holds ECO 1's
+# patches and then its own.
+ECO := $(or $(design_eco.$(DESIGN)),eco1)
+ECO_SOURCE := build/$(ECO)/src
 
 # The flow files an ECO design's results under its base design's nickname
 # and writes its views under the base design's name.
+# ECO 2's design is one of its own in the SM and writes its views under its
+# own name.
 ifneq ($(ECO_BASE),)
 PNR_NICKNAME := $(ECO_BASE)
-HANDOFF_NAME := $(ECO_BASE)
+HANDOFF_NAME := $(or $(design_handoff_name.$(DESIGN)),$(ECO_BASE))
 endif
 
 # Read the files and defines of the design description
@@ -104,7 +141,7 @@ FORCE:
 # Patched copy of the RTL and benches
 # The frozen RTL and benches stay as released. The ECO's changes are patches
 # in eco/eco1, which are applied without fuzz to a copy of rtl/ and tb/.
-ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(if $(filter eco2,$(ECO)),$(sort $(wildcard eco/eco2/*.patch)))
 ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/*.f tb/unit/*)) $(ECO_PATCHES)
 
 .PHONY: eco-source
@@ -147,7 +184,8 @@ check-designs:
 	python3 scripts/check_designs.py --base design.json \
 	    $(addprefix --derived ,$(filter-out design.json,$(foreach design,$(DESIGNS),$(design_json.$(design))))) \
 	    $(foreach design,$(ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design))) \
-	    $(foreach design,$(GRADE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design)))
+	    $(foreach design,$(GRADE_DESIGNS) $(SPARE_DESIGNS),--grade $(design_json.$(design_grade_of.$(design))_eco1):$(design_json.$(design))) \
+	    $(foreach design,$(METAL_ECO_DESIGNS),--eco $(design_json.$(design_base.$(design))):$(design_json.$(design)):build/$(design_eco.$(design))/src/)
 
 # Compare a speed grade's abstract with the released tile's
 # A speed grade takes the released tile's place in the SM, so its outline,
@@ -210,7 +248,7 @@ signoff-early: place
 
 # Whole sign-off of both designs, their ECOs and the speed grade
 signoff:
-	scripts/signoff_designs.sh $(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS)
+	scripts/signoff_designs.sh $(DESIGNS) $(ECO_DESIGNS) $(GRADE_DESIGNS) $(SPARE_DESIGNS) $(METAL_ECO_DESIGNS)
 
 # Layout of one design for its sign-off
 signoff-layout:

@@ -13,8 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check that each derived design description matches the released one.")
     parser.add_argument("--base", required=True, help="released design description")
     parser.add_argument("--derived", action="append", default=[], help="derived design description")
-    parser.add_argument("--eco", action="append", default=[], metavar="BASE:ECO",
-                        help="an ECO design's description and the one of its base design")
+    parser.add_argument("--eco", action="append", default=[], metavar="BASE:ECO[:COPY]",
+                        help="an ECO design's description and the one of its base design, and the folder of its patched copy")
     parser.add_argument("--grade", action="append", default=[], metavar="ECO:GRADE",
                         help="a speed grade's description and the one of the ECO design whose function it has")
     parser.add_argument("--eco-source", default="build/eco1/src/", help="folder of the patched copy")
@@ -48,26 +48,36 @@ def main():
             print(f"PASS  {path}: defines {', '.join(f'{name}={value}' for name, value in defines.items())}")
 
     # Check that each ECO design reads its base design's files from the patched copy
-    def from_copy(paths):
-        return [path[len(arguments.eco_source):] if path.startswith(arguments.eco_source) else path for path in paths]
-
+    # A third field names the ECO's own patched copy.
     for pair in arguments.eco:
-        base_path, eco_path = pair.split(":")
+        base_path, eco_path, *source = pair.split(":")
+        eco_source = source[0] if source else arguments.eco_source
+
+        def from_copy(paths):
+            return [path[len(eco_source):] if path.startswith(eco_source) else path for path in paths]
+
         with open(base_path) as stream:
             eco_base = json.load(stream)
         with open(eco_path) as stream:
             eco = json.load(stream)
         moved = [path for path in eco["files"] + eco["bench"]["files"]
-                 if not path.startswith(arguments.eco_source) and path.startswith(("rtl/", "tb/"))]
+                 if not path.startswith(eco_source) and path.startswith(("rtl/", "tb/"))]
         eco["files"] = from_copy(eco["files"])
         eco["bench"] = dict(eco["bench"], files=from_copy(eco["bench"]["files"]))
+
+        # A base that reads ECO 1's copy itself is compared without that folder
+        def from_base_copy(paths):
+            return [path[len(arguments.eco_source):] if path.startswith(arguments.eco_source) else path for path in paths]
+
+        eco_base["files"] = from_base_copy(eco_base["files"])
+        eco_base["bench"] = dict(eco_base["bench"], files=from_base_copy(eco_base["bench"]["files"]))
         differing = sorted(key for key in set(eco_base) | set(eco) if eco_base.get(key) != eco.get(key))
         if differing or moved:
             failed += 1
             print(f"FAIL  {eco_path}: differs from {base_path} in {', '.join(differing) or 'nothing'} "
                   f"beyond the patched copy, and reads {len(moved)} files from outside it")
         else:
-            print(f"PASS  {eco_path}: same as {base_path}, with the RTL and bench from {arguments.eco_source}")
+            print(f"PASS  {eco_path}: same as {base_path}, with the RTL and bench from {eco_source}")
     # Check that each speed grade is its ECO design at another core period
     # It may differ in its flow, its defines and the first clock's period and
     # target, and nothing else: files, bench, resets and the ring clock stay.

@@ -1,0 +1,108 @@
+# Soapberry-TC base B of the speed grade, soapberry_tc_f900b: sign-off configuration
+#
+# The speed grade laid out again with a field of spare cells, in the released
+# tile's outline and pins, with revision 1's function. Everything but the
+# files and the limits' name is the speed grade's.
+
+include = ["signoff/soapberry_tc_f900b.limits.toml", "signoff/power_sources.toml"]
+design = "design_f900b.json"
+patience = 3
+
+# The released tile's routed layout, whose place in the SM base B takes
+# Base B is laid out anew, so only what the SM sees of the block is held: its
+# ports, every pin's shape, the pins' order on each edge, and the outline.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+[files]
+synth = "build/f900b/synth/soapberry_tc.v"
+def = "build/f900b/pnr/final.def"
+gds = "build/f900b/pnr/final.gds"
+
+# Functional mode at 1.111 ns, scan and test inputs held off
+[[mode]]
+name = "func"
+sdc = ["constraints/soapberry_tc_f900.func.sdc"]
+
+# Scan shift at 100 MHz on both clocks
+[[mode]]
+name = "shift"
+sdc = ["constraints/soapberry_tc.shift.sdc"]
+
+# Ring clock uncertainty, as on the core clock
+[[timing.clock]]
+name = "ring_clk"
+uncertainty_ns = [0.01, 0.04]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports in the functional mode, at the result port's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# Every port in the shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Macros, simulated by the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.v"]
+
+# Reset pins, each through its own two-flop reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters through a two-flop reset synchronizer, and test_mode alone lets the pin past it"
+
+# Reset pins in the shift mode, where test_mode takes them past their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 each reset pin bypasses its synchronizer and reaches the flip-flops directly, as the tester's reset under the shift clocks; the pins are bounded by set_max_delay, and scan_en is no longer held, so these paths are searched in the shift mode"
+
+# Single-bit crossings: the reset of each domain into the other, and the handshake requests and acknowledges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_stretch", "u_reset_ctrl.u_ring_reset_sync.second_stage", "u_mode_sync.request", "u_mode_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge"]
+gated_by = ["u_reset_ctrl.u_core_reset_sync.second_stage", "u_reset_ctrl.u_ring_reset_sync.second_stage", "u_reset_ctrl.core_stretch", "u_reset_ctrl.u_ring_reset_to_core.second_stage", "u_reset_ctrl.u_core_reset_to_ring.second_stage", "test_mode"]
+reason = "toggle handshakes and reset copies, each through a two-flop synchronizer whose stages the crossing resets clear"
+
+# Held words of the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_mode_sync.held_run", "u_status_sync.held_status"]
+reason = "each word is held while its request is in flight and taken only when the synchronized request toggles"
+
+# Reserved command bits
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "command bits 27:2 are reserved and ignored, as the interface specification states"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[power]
+workload = "test=workload"
