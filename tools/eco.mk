@@ -6,15 +6,21 @@
 # The final steps of the flow then write the extraction, the GDS and the
 # sign-off inputs of the ECO design.
 
-ECO_SETTINGS := $(PNR_ROOT)/flow/eco1.mk
-ECO_REGISTERS := $(PNR_ROOT)/eco/eco1/registers
+# An ECO of the cone kind copies the changed cones from the resynthesized
+# netlist and places new cells; one of the spare kind maps a gate list onto
+# the base layout's spare cells and adds no cell.
+ECO_NAME_OF := $(or $(ECO),eco1)
+ECO_SETTINGS := $(PNR_ROOT)/flow/$(ECO_NAME_OF).mk
+ECO_REGISTERS := $(PNR_ROOT)/eco/$(ECO_NAME_OF)/registers
+ECO_GATES := $(wildcard $(PNR_ROOT)/eco/$(ECO_NAME_OF)/spares)
+ECO_SCRIPT := $(PNR_ROOT)/flow/$(if $(ECO_GATES),eco2.tcl,eco.tcl)
 ECO_FROZEN_BUILD = $(design_build.$(ECO_BASE))
 ECO_FROZEN_DIR = $(PNR_ROOT)/$(ECO_FROZEN_BUILD)/pnr
 ECO_FROZEN_ODB = $(ECO_FROZEN_DIR)/results/asap7/$(ECO_BASE)/base/6_final.odb
 ECO_FROZEN_NETLIST = $(ECO_FROZEN_BUILD)/synth/$(TOP).v
 ECO_PATCH = $(PNR_DIR)/eco_patch.tcl
 ECO_INPUTS = $(ECO_FROZEN_DIR)/final.hash $(SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_SETTINGS) \
-	$(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/scripts/eco_cones.py $(PNR_ROOT)/tools/eco.mk \
+	$(ECO_SCRIPT) $(if $(ECO_GATES),$(ECO_GATES),$(PNR_ROOT)/scripts/eco_cones.py) $(PNR_ROOT)/tools/eco.mk \
 	$(pnr_final_inputs) $(PNR_ROOT)/tools/pnr.mk $(PNR_CONFIG) $(PNR_ROOT)/flow/config.mk $(wildcard $(PNR_ROOT)/constraints/*)
 
 .PHONY: eco eco-frozen eco-layout eco-picture eco-check-floorplan
@@ -25,7 +31,7 @@ eco:
 else
 eco: eco-frozen
 	$(MAKE) --no-print-directory $(PNR_DIR)/eco.hash
-	@grep -h "^cells added\|^nets rerouted\|^routed:" $(PNR_DIR)/eco_report.txt
+	@grep -h "^cells added\|^nets rerouted\|^routed:\|^spares used" $(PNR_DIR)/eco_report.txt
 
 # Build the frozen layout as make pnr does
 eco-frozen:
@@ -48,14 +54,14 @@ $(PNR_DIR)/eco.hash: $(SYNTH_NETLIST) pnr-force
 eco-layout:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/objects $(PNR_DIR)/eco_drc.rpt
 	mkdir -p $(PNR_RESULTS)
-	python3 $(PNR_ROOT)/scripts/eco_cones.py --registers $(ECO_REGISTERS) --frozen $(ECO_FROZEN_NETLIST) \
-	    --changed $(SYNTH_NETLIST) --out $(ECO_PATCH) --report $(PNR_DIR)/eco_cones.txt
+	$(if $(ECO_GATES),,python3 $(PNR_ROOT)/scripts/eco_cones.py --registers $(ECO_REGISTERS) --frozen $(ECO_FROZEN_NETLIST) \
+	    --changed $(SYNTH_NETLIST) --out $(ECO_PATCH) --report $(PNR_DIR)/eco_cones.txt)
 	cp $(ECO_FROZEN_ODB) $(PNR_RESULTS)/eco_start.odb
 	cp $(ECO_FROZEN_DIR)/scan_chains.json $(PNR_DIR)/scan_chains.json
 	{ echo "set ::clock_tree_built 1"; echo "source $(PNR_ROOT)/$(PNR_FLOW_SDC)"; } > $(PNR_RESULTS)/eco_start.sdc
 	cd $(PNR_DIR) && $(ORFS) -f $(ECO_SETTINGS) ECO_PATCH=$(ECO_PATCH) ECO_REPORT=$(PNR_DIR)/eco_report.txt \
-	    ECO_DRC_REPORT=$(PNR_DIR)/eco_drc.rpt \
-	    --eval 'pnr-eco: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/eco.tcl' pnr-eco \
+	    ECO_DRC_REPORT=$(PNR_DIR)/eco_drc.rpt $(if $(ECO_GATES),ECO_GATES=$(ECO_GATES)) \
+	    --eval 'pnr-eco: ; $$(OPENROAD_CMD) $(ECO_SCRIPT)' pnr-eco \
 	    > $(PNR_DIR)/eco.log 2>&1 || { tail -20 $(PNR_DIR)/eco.log; exit 1; }
 	grep "^eco:" $(PNR_DIR)/eco.log | grep -v "^eco:   " | head -40
 	$(MAKE) --no-print-directory -f $(PNR_ROOT)/tools/pnr.mk PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(abspath $(SYNTH_NETLIST)) \
