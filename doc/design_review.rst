@@ -14,7 +14,8 @@ those of the patched testbench, in which each new test follows one released
 run, since the sign-off takes twelve runs at most. Cases 34 to 36 come from
 the review of the speed grade ``soapberry_tc_f900``, case 37 from the
 review of its failing testbench runs, and case 38 from the hand-off check
-of its timing models.
+of its timing models. Cases 39 to 42 come from the review of base B of the
+speed grade, ``soapberry_tc_f900b``, and of ECO 2 on it.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +451,55 @@ of its timing models.
        layout. Run handoff-model-2 for the reset ports, with the check
        failing on the earlier views and passing on all five designs, and
        run f900-signoff-2 for the rebuilt speed grade's sign-off.
+   * - 39
+     - Busy falls while beats of D still wait at the result port. The
+       shared memory lowers ``res_ready`` after taking beat 252 while the
+       port has read beats 253 to 255, ``acc_state`` leaves DRAINING and
+       busy falls. Within six ring cycles the driver reads busy = 0 and
+       queued = 0, resets the core, and d[31][20] to d[31][31] are lost.
+     - high
+     - On revision 2 busy is also 1 while the result port's in-flight count
+       is not zero, so busy = 0 with queued = 0 leaves no beat of D in the
+       tile.
+     - ECO 2's testbench check of a drain whose last four beats are held by
+       ``res_ready`` low, with a core reset on the first busy = 0, seen to
+       fail on revision 1's RTL and on a copy of revision 2 that drops the
+       in-flight term (run eco2-bench-1).
+   * - 40
+     - A rule that only layers above the cells' own may differ fails on M1.
+       ASAP7's pins are on M1 and the router is kept off M1, so every pin
+       connection is a via from M2 with an M1 landing, and each spare input
+       taken off its tie net moves one landing.
+     - medium
+     - The layers that must not differ are named: fin, active, gate, LIG,
+       LISD, V0, the threshold and implant layers and the cell boundaries.
+       M1 may differ only by via landings on cell pins. The database side is
+       held by the sign-off's frozen base layers.
+     - The hand-off's mask-layer comparison of base B's and ECO 2's GDS,
+       seen to fail once on a GDS with one cell moved (run mask-layers-1).
+   * - 41
+     - A protected spare flop stops the tree builder, and a tied one breaks
+       its chain. The tree builder stops on a dont_touch flop, a flop with
+       its scan enable tied low passes its tied data on so every later flop
+       of its chain shifts a constant, and the scan stitcher stops on a scan
+       flop whose clock does not trace to a port.
+     - medium
+     - Each spare flop is created before global placement with its clock on
+       the core clock, its scan enable on ``scan_en`` and its data tied, and
+       is stitched into a chain. The combinational spares and ties are
+       protected at once, the flops only after the tree.
+     - Scan shift through every chain of base B, and the spare report after
+       every stage, in which each spare keeps its master and place (runs
+       spares-1 and f900b-signoff-1).
+   * - 42
+     - The spare field reads as cells that serve no function: about 1,050
+       cells with tied inputs and open outputs, sized as a share of the
+       cells, against the requirement that every cell serves the function.
+     - medium
+     - The plan gives the reason (the spares serve the function's later
+       fixes, which otherwise need new base layers) and sizes the field by
+       the reach of a fix, a group within about 15 um of every cell, and by
+       the largest fix expected in one place, about ten gates and one
+       register.
+     - The spare report's counts and distances in base B's run record (run
+       spares-1).

@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-Soapberry-TC reaches you as a hardened block in one of three designs, the
+Soapberry-TC reaches you as a hardened block in one of five designs, the
 first two in two revisions, with its layout, its scan-inserted netlist, its
 parasitics and an abstract for timing and placement at the SM level:
 
@@ -16,11 +16,15 @@ Design                 Revision Multipliers  Square     Written by
                                                         ``build/m32/eco1/handoff``
 ``soapberry_tc_f900``  1        16           229.5 um   ``make DESIGN=soapberry_tc_f900 handoff`` into
                                                         ``build/f900/handoff``
+``soapberry_tc_f900b`` 1        16           229.5 um   ``make DESIGN=soapberry_tc_f900b handoff`` into
+                                                        ``build/f900b/handoff``
+``soapberry_tc_f900b`` 2        16           229.5 um   ``make DESIGN=soapberry_tc_f900b_eco2 handoff``
+``_eco2``                                               into ``build/f900b/eco2/handoff``
 ====================== ======== ============ ========== =================================================
 
 Every file is written from the signed-off layout. ``make signoff`` writes
 every set. The outline, the pins and the port budgets are described in the
-integration notes. The three designs have the same ports.
+integration notes. The five designs have the same ports.
 
 Each design is known by its own name in every view, so that an SM can
 instantiate either one and a library can hold both. Both are laid out from
@@ -78,6 +82,27 @@ its cells and so its arcs differ from the released tile's. ``make
 DESIGN=soapberry_tc_f900 check-grade-pins`` compares its abstract with the
 released tile's and fails on any change of the outline, the obstructions or
 a pin.
+
+Base B and ECO 2
+----------------
+
+``soapberry_tc_f900b`` (base B) is the speed grade laid out again with a
+field of spare cells, and drops into the released tile's place as the speed
+grade does: the same outline, pins, constraints, 1.111 ns and revision 1's
+function. Its spare cells, named ``spare_*``, stand in groups of about ten
+gates and one scan flop within about 15 um of every standard cell. They are
+there for later fixes of the function, which can then be made in the metal
+and via layers alone. Their inputs are tied and their outputs open, and the
+flops are in the scan chains, so leave them as they are in your flows.
+
+``soapberry_tc_f900b_eco2`` is base B with ECO 2, revision 2 of the
+function (status busy covers the drain, register 3 reads ``0x02``), made on
+spare cells in the metal and via layers alone. Its base layers are base
+B's, cell for cell. Its views carry its own name, so a library can hold it
+beside base B, and its timing models are its own, because the rewired
+spares change its arcs. ``make DESIGN=soapberry_tc_f900b_eco2
+check-mask-layers`` compares the two GDS layer by layer and lists the mask
+layers that ECO 2 makes again, with the count of differing shapes on each.
 
 Files
 -----

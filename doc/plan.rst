@@ -865,3 +865,137 @@ tile drop a start byte (run f900-bench-1). The testbench now follows the
 specification's drop rule and waits for the third ring edge after every ring
 reset (run bench-ring-1), and the speed grade passes all twelve runs, with a
 step latency of 15 cycles and a pass of 33,041 cycles (run f900-signoff-2).
+
+Base B and ECO 2
+----------------
+
+Every released layout fills its standard-cell rows with the design's own
+cells, fill and taps, so any later change of its function needs new base
+layers. Base B, ``soapberry_tc_f900b``, is the speed grade laid out again with
+a field of spare cells, so that a later fix can be made in the metal and via
+layers alone. ECO 2, ``soapberry_tc_f900b_eco2``, is the first such fix, made
+on base B's routed database. Both are designs of their own. The five
+released designs, their layouts and their sign-off stay as they are and
+still build byte for byte.
+
+============================ ============================================== ========== ===========
+Design                       Content                                        Function   Register 3
+============================ ============================================== ========== ===========
+``soapberry_tc_f900b``       the speed grade laid out again with spares     revision 1 ``0x01``
+``soapberry_tc_f900b_eco2``  ECO 2 on base B's routed database, metal only  revision 2 ``0x02``
+============================ ============================================== ========== ===========
+
+Base B keeps all that makes the speed grade a drop-in: 1.111 ns, the L
+outline of 52,670 um2, the same ports and every pin on the same edge, layer
+and position, the same constraints and targets. It has its own hand-off
+views under its own name. Its netlist is the speed grade's synthesized
+netlist, and the spare cells join it in the layout, so they change no
+function.
+
+Spare field
+~~~~~~~~~~~
+
+The spare cells serve later fixes of the function, which would otherwise
+need new base layers. The field is sized by the reach of a fix and by the
+largest fix expected in one place, not to reach a share of the cells. A
+group stands within about 15 um of every standard cell, so a fix's wires
+stay short, and each group holds what a fix of about ten gates and one
+register needs:
+
+========== ================================ =====
+Kind       Cell                             Count
+========== ================================ =====
+inverter   ``INVx1``, ``INVx2``             2, 1
+NAND2      ``NAND2x1``                      2
+NOR2       ``NOR2x1``                       2
+AOI22      ``AOI22x1``                      1
+OAI22      ``OAI22x1``                      1
+buffer     ``BUFx2``                        1
+tie-high   ``TIEHIx1``                      1
+tie-low    ``TIELOx1``                      1
+scan flop  ``SDFHx1``                       1
+========== ================================ =====
+
+All are RVT, the flavor that the speed grade's repair uses most, so a spare
+can take a place on a timed path. A group is 2.8 um wide and two rows high.
+
+The flow step ``flow/spares.tcl`` runs after the pins, before global
+placement. It places a group at the free place nearest to each point of a
+20 um grid over the core, then adds groups near the sampled sites that are
+still farther than 14 um from one, until none is or no room is left. A group
+never stands in a macro halo, in the notch, within 4 um of the core's edge,
+where the port wires enter, under a placement blockage, or in a macros' pin
+channel, which holds both pin buses and their hold buffers. The groups are
+fixed, so the design's cells place around them. The spares are named
+``spare_gNNN_KIND``.
+
+Every input of a spare is held by its group's tie-low cell, and every
+combinational output is left open. The combinational spares, the ties and
+the tie nets are kept out of all resizing, buffering and removal from the
+start. Each spare flop is clocked by the core clock, takes ``scan_en`` as
+its scan enable and the tie-low as its data, and is stitched into a scan
+chain with the design's flops after global placement, so it is a clocked
+and tested register before it is used. A spare flop is protected only once
+the clock tree is built, because the tree builder cannot move a protected
+sink.
+
+``make spare-report`` reads every stage's database of the layout and fails
+if a spare changed its master, place or orientation at any stage. From the
+last stage it gives the count, area and share of each kind, and the largest
+distance from any standard-cell site to the nearest free spare of each kind.
+
+ECO 2
+~~~~~
+
+On revision 1, status bit 0 (busy) is 1 only while a pass runs. A driver
+that reads busy = 0 and queued = 0 may then reset the core while D is still
+being drained, and lose the rest of D. On revision 2, busy is also 1 while
+the accumulator is drained and while the result port's in-flight count is
+not zero, so busy = 0 with queued = 0 leaves no beat of D in the tile, and
+register 3 reads ``0x02``. The interface specification gives the rules.
+
+Three registers change their next state, and no register is added:
+
+================================ ========== ==============================================
+Register                         Clock      Next state on revision 2
+================================ ========== ==============================================
+``u_sequencer.status_q[0]``      core       1 while running, draining or beats in flight
+``u_ring.low_nibble[0]``         ring       0 for a read of register 3
+``u_ring.low_nibble[1]``         ring       1 for a read of register 3
+================================ ========== ==============================================
+
+The RTL and testbench changes are patches in ``eco/eco2``, which make
+applies after ECO 1's to a copy under ``build/eco2/src``. That copy is
+synthesized with the frozen script for the equivalence reference, and the
+RTL comparison reads it.
+
+The layout change is made on base B's routed database by
+``flow/eco2.tcl``, from the gate list ``eco/eco2/spares``. The list gives
+each changed register's new logic in the spare kinds, with its inputs named
+by register pins and by pins of the synthesized netlist. Each register's new
+next state is its old one combined with the new term, so the old logic keeps
+driving and no gate becomes dead. The script then:
+
+#. Chooses for each register's gates the group with the free spares that
+   they need and the least distance to the cells that they connect.
+#. Takes each used input off its tie net and onto its source, and drives a
+   new net from each used output. A pin tied high moves to the group's
+   tie-high.
+#. Moves each changed register's data pin onto its new net.
+#. Destroys the wires of every net whose pins changed, tie nets included,
+   and routes them again incrementally.
+#. Fails if any cell was added, removed, resized or moved, fill included.
+
+The router may move a few other wires, so the nets rerouted are bounded by
+a goal rather than held to the changed ones. The sign-off's frozen table
+keeps the base layers (the same cells in the same places, fill too), the
+ports, pins, pin order, outline and clock tree, with 0 cells added,
+removed, resized and moved as the ECO's own goals.
+
+For the hand-off, ``make check-mask-layers`` compares base B's and ECO 2's
+GDS layer by layer and lists every mask layer that differs with its count of
+differing shapes, since a metal-only revision makes only those masks again.
+Fin, active, gate, LIG, LISD, V0, the threshold and implant layers and the
+cell boundaries must not differ. M1 may differ only by via landings on cell
+pins, because the router is kept off M1 and every pin connection is a via
+from M2, so each spare input taken off its tie net moves one landing.
