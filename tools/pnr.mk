@@ -282,3 +282,78 @@ check-placed-drop:
 	    > $(DROP_DIR)/placed_drop.log 2>&1 || status=$$?; \
 	grep "^placed_drop:" $(DROP_DIR)/placed_drop.log || tail -5 $(DROP_DIR)/placed_drop.log; \
 	grep -q "^placed_drop: PASS" $(DROP_DIR)/placed_drop.log && [ $$status -eq 0 ]
+
+# Spare-cell report
+# Each stage database of SPARE_STAGES that is present is dumped by
+# flow/spare_dump.tcl, and the report fails on a stage without one, so a
+# layout still being built takes spare-report-placed. An ECO design's report
+# reads its base design's stage dumps from the base's own folder and adds
+# the ECO's final database as the last stage.
+SPARE_STAGES ?= 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
+SPARE_PLACED_STAGES := 2_floorplan 3_3_place_gp 3_place
+SPARE_DIR = $(PNR_DIR)/spares
+SPARE_THREADS := 1
+SPARE_BASE_DIR = $(if $(ECO_BASE),$(PNR_ROOT)/$(design_build.$(ECO_BASE))/pnr/spares,$(SPARE_DIR))
+SPARE_REPORT_STAGES = $(foreach stage,$(SPARE_STAGES),--stage $(stage)=$(SPARE_BASE_DIR)/$(stage).tsv) \
+	$(if $(ECO_BASE),--stage $(ECO)/6_final=$(SPARE_DIR)/6_final.tsv)
+
+# One spare of a stage moved by a few sites, for the report's failing run
+SPARE_MOVE_STAGE ?= 3_place
+SPARE_MOVE ?= spare_g010_nand2_1
+SPARE_MOVE_SITES ?= 3
+SPARE_MOVE_DIR = $(SPARE_DIR)/moved
+
+.PHONY: spare-dumps spare-report spare-report-placed spare-report-moved
+
+spare-dumps:
+	@mkdir -p $(SPARE_DIR)
+	@for stage in $(SPARE_STAGES); do \
+	    rm -f $(SPARE_DIR)/$$stage.tsv; \
+	    if [ ! -f $(PNR_RESULTS)/$$stage.odb ]; then \
+	        echo "spare-dumps: $$stage: no database in $(PNR_RESULTS)"; continue; \
+	    fi; \
+	    ( cd $(PNR_DIR) && $(ORFS) NUM_CORES=$(SPARE_THREADS) SPARE_ODB=$(PNR_RESULTS)/$$stage.odb \
+	        SPARE_DUMP=$(SPARE_DIR)/$$stage.tsv \
+	        --eval 'spare-dump: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/spare_dump.tcl' spare-dump ) \
+	        > $(SPARE_DIR)/$$stage.log 2>&1 || { tail -5 $(SPARE_DIR)/$$stage.log; exit 1; }; \
+	    echo "spare-dumps: $$stage: $$(grep '^spare_dump:' $(SPARE_DIR)/$$stage.log)"; \
+	done
+
+spare-report:
+	@[ -n "$(SPARES)" ] || { echo "spare-report: $(DESIGN) has no spare field"; exit 1; }
+ifneq ($(ECO_BASE),)
+	$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) SPARE_STAGES="$(SPARE_STAGES)" spare-dumps
+	$(MAKE) --no-print-directory SPARE_STAGES=6_final spare-dumps
+else
+	$(MAKE) --no-print-directory SPARE_STAGES="$(SPARE_STAGES)" spare-dumps
+endif
+	python3 $(PNR_ROOT)/scripts/spare_report.py $(SPARE_REPORT_STAGES) --report $(PNR_DIR)/spare_report.txt
+
+spare-report-placed:
+	$(MAKE) --no-print-directory SPARE_STAGES="$(SPARE_PLACED_STAGES)" spare-report
+
+# Run the report with the moved copy as the last stage; it must fail on that spare
+spare-report-moved:
+	@test -f $(PNR_RESULTS)/$(SPARE_MOVE_STAGE).odb || \
+	    { echo "spare-report-moved: $(PNR_RESULTS)/$(SPARE_MOVE_STAGE).odb is missing"; exit 1; }
+	$(MAKE) --no-print-directory SPARE_STAGES="$(SPARE_PLACED_STAGES)" spare-dumps
+	@mkdir -p $(SPARE_MOVE_DIR)
+	cd $(PNR_DIR) && $(ORFS) NUM_CORES=$(SPARE_THREADS) SPARE_ODB=$(PNR_RESULTS)/$(SPARE_MOVE_STAGE).odb \
+	    SPARE_MOVE=$(SPARE_MOVE) SPARE_MOVE_SITES=$(SPARE_MOVE_SITES) SPARE_MOVED_ODB=$(SPARE_MOVE_DIR)/moved.odb \
+	    --eval 'spare-move: ; $$(OPENROAD_CMD) $(PNR_ROOT)/tests/spares/move_one.tcl' spare-move \
+	    > $(SPARE_MOVE_DIR)/move.log 2>&1 || { tail -5 $(SPARE_MOVE_DIR)/move.log; exit 1; }
+	grep "^move_one:" $(SPARE_MOVE_DIR)/move.log
+	cd $(PNR_DIR) && $(ORFS) NUM_CORES=$(SPARE_THREADS) SPARE_ODB=$(SPARE_MOVE_DIR)/moved.odb \
+	    SPARE_DUMP=$(SPARE_MOVE_DIR)/moved.tsv \
+	    --eval 'spare-dump: ; $$(OPENROAD_CMD) $(PNR_ROOT)/flow/spare_dump.tcl' spare-dump \
+	    > $(SPARE_MOVE_DIR)/dump.log 2>&1 || { tail -5 $(SPARE_MOVE_DIR)/dump.log; exit 1; }
+	@status=0; python3 $(PNR_ROOT)/scripts/spare_report.py \
+	    $(foreach stage,$(SPARE_PLACED_STAGES),--stage $(stage)=$(SPARE_DIR)/$(stage).tsv) \
+	    --stage moved=$(SPARE_MOVE_DIR)/moved.tsv --report $(SPARE_MOVE_DIR)/spare_report.txt \
+	    > $(SPARE_MOVE_DIR)/report.log 2>&1 || status=$$?; \
+	grep "^FAIL\|^spare_report:" $(SPARE_MOVE_DIR)/report.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL moved: $(SPARE_MOVE) moved" $(SPARE_MOVE_DIR)/report.log; then \
+	    echo "spare-report-moved: the report failed on $(SPARE_MOVE), as it must"; \
+	else \
+	    echo "spare-report-moved: the report did not fail on $(SPARE_MOVE) (exit $$status)"; exit 1; \
+	fi
