@@ -99,7 +99,7 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Fifteen records have no row: m16-recheck-1 shows the released tile's netlist
+Sixteen records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
 the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
 both placed designs before routing, checks-1 shows each of the project's own checks
@@ -116,8 +116,10 @@ handoff-paths-1 shows the hand-off check failing on the absolute paths of
 release 1.1's clock reports and passing once they are relative, and
 eco1-bench-1 shows the testbench's ECO 1 tests failing on the frozen RTL and
 passing on the patched copy, f900-rebuild-1 shows the four released designs
-rebuilt byte for byte beside the speed grade, and f900-pins-1 shows the
-abstract comparison passing on the speed grade and failing on a moved pin.
+rebuilt byte for byte beside the speed grade, f900-pins-1 shows the
+abstract comparison passing on the speed grade and failing on a moved pin,
+and spares-1 holds base B's spare cells to their place through every stage
+and measures them, failing on a moved spare.
 
 The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
