@@ -281,7 +281,7 @@ own-checks-count:
 	@echo $(words $(OWN_CHECKS))
 
 OWN_CHECKS = check-scan check-reset-x check-clocks $(if $(ECO_BASE),eco-check-floorplan,check-floorplan) handoff \
-    $(if $(GRADE_OF),check-grade-pins)
+    $(if $(GRADE_OF),check-grade-pins) $(if $(SPARES),spare-report)
 
 signoff-checks:
 	@failed=0; \

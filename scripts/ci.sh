@@ -27,14 +27,27 @@ eco_suffix=_eco1
 # the placement threads stays near the 15 cores of the machine. Unlike whole
 # sign-off runs, the function checks and the early run need a few GB each
 # (3.3 GB at most seen, the derivative's early run), so two may overlap.
-declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8 [soapberry_tc_eco1]=4 [soapberry_tc_m32_eco1]=8 [soapberry_tc_f900]=4)
+declare -A cores=([soapberry_tc]=4 [soapberry_tc_m32]=8 [soapberry_tc_eco1]=4 [soapberry_tc_m32_eco1]=8 [soapberry_tc_f900]=4
+    [soapberry_tc_f900b]=4)
 
 # Steps of the speed grade
 # The speed grade runs its function checks on the patched copy at its own
 # period, and its flow through global placement with the early sign-off, in
 # a stream of its own beside the two designs.
-grades=${CI_GRADES:-soapberry_tc_f900}
-grade_steps=${CI_GRADE_STEPS:-signoff-function place signoff-early check-floorplan}
+grades=${CI_GRADES:-soapberry_tc_f900 soapberry_tc_f900b}
+declare -A grade_steps=([soapberry_tc_f900]="signoff-function place signoff-early check-floorplan")
+
+# Steps of base B
+# Base B shares the speed grade's RTL, bench and period, so its function
+# checks would repeat the speed grade's and are left out. Its flow runs
+# through global placement with the early sign-off, and the spare report
+# holds the spare field from its creation to placement.
+grade_steps[soapberry_tc_f900b]="place signoff-early check-floorplan spare-report-placed"
+if [ -n "${CI_GRADE_STEPS:-}" ]; then
+    for grade in $grades; do
+        grade_steps[$grade]=$CI_GRADE_STEPS
+    done
+fi
 
 # Run one make target for a design and record its outcome under a group
 step() {
@@ -79,7 +92,7 @@ for design in $designs; do
 done
 for grade in $grades; do
     (
-        for name in $grade_steps; do
+        for name in ${grade_steps[$grade]:-}; do
             step "$grade" "$grade" "$name"
         done
     ) &
@@ -102,8 +115,10 @@ for group in $groups; do
 done
 
 # Count a step that left no outcome, such as one whose stream was killed, as failed
-expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * ($(wc -w <<< "$design_steps") + $(wc -w <<< "$eco_steps")) \
-    + $(wc -w <<< "$grades") * $(wc -w <<< "$grade_steps") ))
+expected=$(( $(wc -w <<< "$shared_steps") + $(wc -w <<< "$designs") * ($(wc -w <<< "$design_steps") + $(wc -w <<< "$eco_steps")) ))
+for grade in $grades; do
+    expected=$((expected + $(wc -w <<< "${grade_steps[$grade]:-}")))
+done
 if [ $((passed + failed)) -lt "$expected" ]; then
     failures="$failures ($((expected - passed - failed)) without an outcome)"
     failed=$((expected - passed))
