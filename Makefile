@@ -236,6 +236,49 @@ bench-ring-mutants: $(if $(ECO_SOURCE_FILES),eco-source)
 	echo "bench-ring-mutants: $$wrong of $(words unmodified $(RING_MUTANTS)) runs not as expected"; \
 	[ $$wrong -eq 0 ]
 
+# ECO 2's checks on revision 2, revision 1 and a status mutant
+# Each test of ECO 2's bench must pass on revision 2's RTL and fail on
+# revision 1's, the copy with ECO 1's patch alone. The mutant drops the
+# result port's in-flight term from busy, which the held last beats and the
+# reset with only those beats left must catch. Every other result is wrong.
+ECO2_TESTS := busy_drain busy_last_beats busy_core_reset revision
+ECO2_MUTANT ?= tests/eco2/no_in_flight.patch
+ECO2_MUTANT_TESTS := busy_last_beats busy_core_reset
+ECO2_CHECK_DIR := $(BUILD)/eco2_checks
+
+.PHONY: bench-eco2-checks
+
+bench-eco2-checks: eco-source
+	@[ "$(ECO)" = eco2 ] || { echo "bench-eco2-checks: $(DESIGN) reads no ECO 2 copy; give DESIGN=$(METAL_ECO_DESIGNS)"; exit 1; }
+	@wrong=0; runs=0; \
+	for copy in revision2 revision1 mutant; do \
+	    dir=$(ECO2_CHECK_DIR)/$$copy; \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; \
+	    case $$copy in \
+	        revision1) cp rtl/*.v $$dir/rtl/; patches="$(wildcard eco/eco1/rtl*.patch)"; tests="$(ECO2_TESTS)"; expected=failed;; \
+	        revision2) cp $(ECO_SOURCE)/rtl/*.v $$dir/rtl/; patches=; tests="$(ECO2_TESTS)"; expected=passed;; \
+	        mutant) cp $(ECO_SOURCE)/rtl/*.v $$dir/rtl/; patches=$(ECO2_MUTANT); tests="$(ECO2_MUTANT_TESTS)"; expected=failed;; \
+	    esac; \
+	    for patch in $$patches; do \
+	        patch -d $$dir -p1 --fuzz=0 --no-backup-if-mismatch < $$patch >> $$dir/patch.log || \
+	            { echo "bench-eco2-checks: $$patch does not apply to the $$copy copy"; exit 1; }; \
+	    done; \
+	    echo "bench-eco2-checks: $$copy copy$${patches:+ with $$patches}"; \
+	    $(MAKE) --no-print-directory bench-sim BENCH_TESTS="$$tests" SIM_DIR=$$dir \
+	        RTL_FILES="$(addprefix $$dir/rtl/,$(notdir $(RTL_FILES)))" BENCH_FILES="$(BENCH_FILES)" > $$dir/make.log 2>&1 || true; \
+	    for test in $$tests; do \
+	        log=$$dir/bench_$$test.log; runs=$$((runs + 1)); \
+	        if [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ]; then result=passed; \
+	        elif grep -q "^BENCH FAIL" $$log 2>/dev/null; then result=failed; \
+	        else result="did not run"; fi; \
+	        if [ "$$result" = "$$expected" ]; then verdict=ok; else verdict=WRONG; wrong=$$((wrong + 1)); fi; \
+	        echo "bench-eco2-checks: $$copy $$test: $$result, $$verdict"; \
+	        grep -m2 "^BENCH FAIL" $$log 2>/dev/null | sed 's/^/    /' || true; \
+	    done; \
+	done; \
+	echo "bench-eco2-checks: $$wrong of $$runs runs not as expected"; \
+	[ $$wrong -eq 0 ]
+
 # Bench, coverage and mutants on the RTL
 # The goals wait for the whole sign-off, since the outline goal needs the
 # routed layout. The bench fails by itself on the latency and overhead limits.
