@@ -21,16 +21,31 @@ pass overhead and step latency bound are the same on both. The hardened
 derivative and its hand-off views are named ``soapberry_tc_m32``, as the
 hand-off guide describes.
 
-Each tile comes in two revisions. Revision 0 is the layout of release 1.1.
-Revision 1 is the same layout changed by ECO 1, which adds the CLEAR command
-and the revision register. Everything else in this document holds for both
-revisions, and register 3 of the ring tells you which one a tile is.
+Each tile comes in revisions, and register 3 of the ring tells you which
+one a tile is. Revision 0 is the layout of release 1.1. Revision 1 is the
+same layout changed by ECO 1, which adds the CLEAR command and the revision
+register. Revision 2 is ECO 2 on the speed grade's base B
+(``soapberry_tc_f900b_eco2``, below). It keeps busy set until no beat of D is
+left in the tile, and is revision 1 in every other respect. Everything else
+in this document holds for every revision.
+
+======== ========================================================= ==========
+Revision Status bit 0 (busy) is 1                                  Register 3
+======== ========================================================= ==========
+0        while a pass runs                                         0x00
+1        while a pass runs                                         0x01
+2        while a pass runs, while D is drained, and until the      0x02
+         last beat of the drain has been taken at the result port
+======== ========================================================= ==========
 
 The released tile also comes as a speed grade, ``soapberry_tc_f900``, which
 runs ``core_clk`` at 900 MHz (1.111 ns) in place of 800 MHz. It has revision
-1 only, and is the released tile at revision 1 in every other respect, with
+1, and is the released tile at revision 1 in every other respect, with
 the same ports, protocols, results and cycle counts and a capability of 16.
-Only its core clock and the time that a pass takes differ:
+Only its core clock and the time that a pass takes differ. Its base B
+(``soapberry_tc_f900b``, revision 1) is the same tile laid out again with
+spare cells, and ``soapberry_tc_f900b_eco2`` is base B at revision 2, with the
+same ports, pins, clocks and cycle counts.
 
 ===================== ============ ============== ==========
 Tile                  ``core_clk`` Pass length    Pass time
@@ -280,7 +295,8 @@ Register Access      Reset        Content
 0        read        16 or 32     capability: the number of slice multipliers
 1        read, write 0x01         mode: bit 0 = run (passes may start), bits 7:1 read 0
 2        read        0x00         status, below
-3        read        0x00 or 0x01 revision: 0x01 on revision 1, 0x00 on revision 0
+3        read        0x00 to 0x02 revision: 0x02 on revision 2, 0x01 on revision 1, 0x00 on
+                                  revision 0
 ======== =========== ============ ======================================================
 
 Writes to registers 0, 2 and 3 are ignored, and the frame still leaves with
@@ -295,13 +311,25 @@ would read as revision 0.
 ====== ===========================================================================
 Status Meaning
 ====== ===========================================================================
-0      busy: a pass is running
+0      busy: a pass is running, and on revision 2 also D is being drained or a
+       beat of D waits at the result port
 1      held: the accumulator holds a D kept by HOLD, and no pass is running
 2      queued: the command queue is not empty
 3      error: a command was dropped (unknown opcode, or ACC without a held D)
        since the core reset or the last CLEAR
 7:4    passes completed since the core reset, modulo 16
 ====== ===========================================================================
+
+On revision 2, busy is 1 from the start of a pass, through the drain of its
+D, until the result port has taken the last beat of that D. A drain of a held
+D ahead of a PASS with ACC = 0 sets busy in the same way, and busy stays 1 for
+as long as you hold ``res_ready`` low with beats of D left. Busy = 0 and
+queued = 0 read together therefore mean that no beat of D waits to leave the
+tile, and you can reset the core without losing a result. A D kept by HOLD
+does not set busy. It stays in the accumulator, the held bit shows it, and a
+core reset discards it. On revisions 0 and 1, busy falls when the pass ends,
+while D is still being drained, so a driver must count the 256 result beats
+of each drain before it resets the core.
 
 The status register follows the core continuously, at most six ring cycles
 behind. The fields of a status word are sampled together, so a word that
