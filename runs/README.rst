@@ -85,6 +85,9 @@ ci-time-1    CI alone, 17 steps \-      \-      \-     \-       \-    \-      16
 signoff-11   release 1.3,       +55.7,  0       +11.4, 0, 0,    0     6,641,  064a533
              five designs       +39.2,          +11.0, 6 edges        9,519,
              signed off         +20.2           +10.7                 6,987
+eco2-bench-1 bench, revisions 1 \-      \-      \-     \-       \-    \-      5affa07
+             and 2, in-flight
+             mutant
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named

@@ -746,6 +746,19 @@ from `tests/ring`, and passes only when the first passes and both mutants
 fail. ECO 1's testbench patch is unchanged but for its context. The runs at
 five core periods are in run bench-ring-1.
 
+ECO 2's testbench patch adds three tests of busy on revision 2, each after a
+released run that had no test of its own (`numeric`, `lead` and
+`core_reset_short`) and each also alone: busy over the drain of a held D
+and over the drain after a pass without HOLD (`busy_drain`), a core reset on
+the first status with busy and queued 0 while the last four beats are held
+(`busy_last_beats`), and the status while the result port is held in
+mid-drain and after a core reset there (`busy_core_reset`). The `revision`
+test prints the value of register 3 as the figure `revision`. `make
+DESIGN=soapberry_tc_f900b_eco2 bench-eco2-checks` runs these tests on
+revision 2's RTL, on revision 1's, which must fail every one, and on a copy
+without the result port's in-flight term from `tests/eco2`, which must fail
+the held last beats (run eco2-bench-1).
+
 ## Contents
 
 | Folder | Contents |
@@ -758,6 +771,7 @@ five core periods are in run bench-ring-1.
 | `flow/` | flow settings and the floorplan, pin, grid, scan, clock and ECO scripts |
 | `eco/` | the ECO's RTL and testbench patches and the registers that it changes |
 | `tests/ring/` | the ring node mutants of the drop rule after a ring reset |
+| `tests/eco2/` | the status mutant of ECO 2 without the result port's in-flight term |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the CI steps |
 | `tools/` | everything that names a team tool |
