@@ -203,6 +203,47 @@ check-grade-pins:
 	    { echo "check-grade-pins: $(GRADE_LEF) is the released abstract itself; give the speed grade as DESIGN or GRADE_LEF"; exit 1; }
 	python3 scripts/check_lef_pins.py --released $(RELEASED_LEF) --grade $(GRADE_LEF)
 
+# Compare the mask layers of a metal-only ECO with its base
+# Only the metal and via masks from M1 and V1 up may change, and M1 only where
+# a V1 cut of either layout lands. The layers are named by the kit's layer map.
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+MASK_BASE_GDS ?= $(if $(ECO_BASE),$(design_build.$(ECO_BASE))/pnr/final.gds)
+MASK_CHANGED_GDS ?= $(BUILD)/pnr/final.gds
+MASK_REPORT ?= $(BUILD)/checks/mask_layers.txt
+MASK_JOBS ?= 4
+
+.PHONY: check-mask-layers mask-layers-cases
+
+check-mask-layers:
+	@[ -n "$(MASK_BASE_GDS)" ] || { echo "check-mask-layers: $(DESIGN) has no base layout; give an ECO design as DESIGN"; exit 1; }
+	$(MASK_PYTHON) scripts/compare_gds_layers.py --base $(MASK_BASE_GDS) --changed $(MASK_CHANGED_GDS) --top $(TOP) \
+	    --layer-map $(MASK_LAYER_MAP) --jobs $(MASK_JOBS) --out $(MASK_REPORT)
+
+# Mask comparison on altered copies of a routed layout
+# Each copy of the speed grade's GDS carries one change, and the comparison
+# must pass or fail on it as listed. A comparison that cannot run counts as
+# wrong.
+MASK_CASES_GDS ?= $(design_build.soapberry_tc_f900)/pnr/final.gds
+MASK_CASES_DIR ?= $(BUILD)/mask_layers_cases
+MASK_CASES := same:pass rewritten:pass landing:pass moved_cell:fail stray_m1:fail long_landing:fail
+
+mask-layers-cases:
+	$(MASK_PYTHON) tests/gds/make_bad_copies.py --gds $(MASK_CASES_GDS) --top $(TOP) --out $(MASK_CASES_DIR)
+	@wrong=0; \
+	for case in $(MASK_CASES); do \
+	    name=$${case%:*}; expected=$${case#*:}; \
+	    if $(MASK_PYTHON) scripts/compare_gds_layers.py --base $(MASK_CASES_GDS) --changed $(MASK_CASES_DIR)/$$name.gds \
+	        --top $(TOP) --layer-map $(MASK_LAYER_MAP) --jobs $(MASK_JOBS) --out $(MASK_CASES_DIR)/$$name.txt \
+	        > $(MASK_CASES_DIR)/$$name.log 2>&1; then code=0; else code=$$?; fi; \
+	    case $$code in 0) result=pass;; 1) result=fail;; *) result="did not run";; esac; \
+	    if [ "$$result" = "$$expected" ]; then verdict=ok; else verdict=WRONG; wrong=$$((wrong + 1)); fi; \
+	    echo "mask-layers-cases: $$name: $$result, $$verdict"; \
+	    grep -E "^(DIFFERS|FAIL) |^MASK LAYERS" $(MASK_CASES_DIR)/$$name.txt 2>/dev/null | sed 's/^/    /' || true; \
+	done; \
+	echo "mask-layers-cases: $$wrong of $(words $(MASK_CASES)) cases not as expected"; \
+	[ $$wrong -eq 0 ]
+
 # Ring node mutants of the drop rule
 # Each patch in tests/ring moves the first ring edge after a ring reset that
 # takes a start byte. The drop checks must pass on a copy of the design's RTL
