@@ -365,7 +365,8 @@ own-checks-count:
 	@echo $(words $(OWN_CHECKS))
 
 OWN_CHECKS = check-scan check-reset-x check-clocks $(if $(ECO_BASE),eco-check-floorplan,check-floorplan) handoff \
-    $(if $(GRADE_OF),check-grade-pins) $(if $(SPARES),spare-report)
+    $(if $(GRADE_OF),check-grade-pins) $(if $(SPARES),spare-report) \
+    $(if $(filter $(DESIGN),$(METAL_ECO_DESIGNS)),check-mask-layers)
 
 signoff-checks:
 	@failed=0; \
