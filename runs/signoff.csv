@@ -51,6 +51,43 @@ soapberry_tc_f900,setup_slack_ns,0.020227
 soapberry_tc_f900,synth_cells,35576
 soapberry_tc_f900,timed_endpoints,36727
 soapberry_tc_f900,wire_length_um,542032
+soapberry_tc_f900b,bench_multipliers,16
+soapberry_tc_f900b,bench_pass_cycles,33041
+soapberry_tc_f900b,bench_step_latency_cycles,15
+soapberry_tc_f900b,cell_area_um2,7093.3
+soapberry_tc_f900b,core_area_um2,51683.5
+soapberry_tc_f900b,die_area_um2,52670.2
+soapberry_tc_f900b,excepted_endpoints,14814
+soapberry_tc_f900b,exceptions,13
+soapberry_tc_f900b,hold_slack_ns,0.011273
+soapberry_tc_f900b,max_delays_ns,7.361
+soapberry_tc_f900b,pass_overhead_cycles,273
+soapberry_tc_f900b,pass_time_ns,36708.6
+soapberry_tc_f900b,period_ns,1.111
+soapberry_tc_f900b,power_mw,169.315
+soapberry_tc_f900b,setup_slack_ns,0.023941
+soapberry_tc_f900b,synth_cells,35576
+soapberry_tc_f900b,timed_endpoints,36946
+soapberry_tc_f900b,wire_length_um,540794
+soapberry_tc_f900b_eco2,bench_multipliers,16
+soapberry_tc_f900b_eco2,bench_pass_cycles,33041
+soapberry_tc_f900b_eco2,bench_revision,2
+soapberry_tc_f900b_eco2,bench_step_latency_cycles,15
+soapberry_tc_f900b_eco2,cell_area_um2,7093.3
+soapberry_tc_f900b_eco2,core_area_um2,51683.5
+soapberry_tc_f900b_eco2,die_area_um2,52670.2
+soapberry_tc_f900b_eco2,excepted_endpoints,14814
+soapberry_tc_f900b_eco2,exceptions,13
+soapberry_tc_f900b_eco2,hold_slack_ns,0.011273
+soapberry_tc_f900b_eco2,max_delays_ns,7.361
+soapberry_tc_f900b_eco2,pass_overhead_cycles,273
+soapberry_tc_f900b_eco2,pass_time_ns,36708.6
+soapberry_tc_f900b_eco2,period_ns,1.111
+soapberry_tc_f900b_eco2,power_mw,169.315
+soapberry_tc_f900b_eco2,setup_slack_ns,0.023293
+soapberry_tc_f900b_eco2,synth_cells,35618
+soapberry_tc_f900b_eco2,timed_endpoints,36946
+soapberry_tc_f900b_eco2,wire_length_um,540926
 soapberry_tc_m32,bench_multipliers,32
 soapberry_tc_m32,bench_pass_cycles,16657
 soapberry_tc_m32,bench_step_latency_cycles,13

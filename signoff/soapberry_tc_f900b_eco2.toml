@@ -32,7 +32,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The changed nets and the router's neighbours; see the ECO's net list
+# The ECO's net list touches 30 nets (the new ones, the sources that gain a
+# load, the old data nets and two groups' tie nets); the bound leaves as many
+# again for wires of neighbours that the router moves.
 [[goal]]
 figure = "nets_rerouted"
 max = 60
