@@ -5,22 +5,22 @@ Soapberry-TC reaches you as a hardened block in one of five designs, the
 first two in two revisions, with its layout, its scan-inserted netlist, its
 parasitics and an abstract for timing and placement at the SM level:
 
-====================== ======== ============ ========== =================================================
-Design                 Revision Multipliers  Square     Written by
-====================== ======== ============ ========== =================================================
-``soapberry_tc``       0        16           229.5 um   ``make handoff`` into ``build/handoff``
-``soapberry_tc``       1        16           229.5 um   ``make eco`` into ``build/eco1/handoff``
-``soapberry_tc_m32``   0        32           243.54 um  ``make DESIGN=soapberry_tc_m32 handoff`` into
-                                                        ``build/m32/handoff``
-``soapberry_tc_m32``   1        32           243.54 um  ``make DESIGN=soapberry_tc_m32 eco`` into
-                                                        ``build/m32/eco1/handoff``
-``soapberry_tc_f900``  1        16           229.5 um   ``make DESIGN=soapberry_tc_f900 handoff`` into
-                                                        ``build/f900/handoff``
-``soapberry_tc_f900b`` 1        16           229.5 um   ``make DESIGN=soapberry_tc_f900b handoff`` into
-                                                        ``build/f900b/handoff``
-``soapberry_tc_f900b`` 2        16           229.5 um   ``make DESIGN=soapberry_tc_f900b_eco2 handoff``
-``_eco2``                                               into ``build/f900b/eco2/handoff``
-====================== ======== ============ ========== =================================================
+=========================== ======== ============ ========== =================================================
+Design                      Revision Multipliers  Square     Written by
+=========================== ======== ============ ========== =================================================
+``soapberry_tc``            0        16           229.5 um   ``make handoff`` into ``build/handoff``
+``soapberry_tc``            1        16           229.5 um   ``make eco`` into ``build/eco1/handoff``
+``soapberry_tc_m32``        0        32           243.54 um  ``make DESIGN=soapberry_tc_m32 handoff`` into
+                                                             ``build/m32/handoff``
+``soapberry_tc_m32``        1        32           243.54 um  ``make DESIGN=soapberry_tc_m32 eco`` into
+                                                             ``build/m32/eco1/handoff``
+``soapberry_tc_f900``       1        16           229.5 um   ``make DESIGN=soapberry_tc_f900 handoff`` into
+                                                             ``build/f900/handoff``
+``soapberry_tc_f900b``      1        16           229.5 um   ``make DESIGN=soapberry_tc_f900b handoff`` into
+                                                             ``build/f900b/handoff``
+``soapberry_tc_f900b_eco2`` 2        16           229.5 um   ``make DESIGN=soapberry_tc_f900b_eco2 handoff``
+                                                             into ``build/f900b/eco2/handoff``
+=========================== ======== ============ ========== =================================================
 
 Every file is written from the signed-off layout. ``make signoff`` writes
 every set. The outline, the pins and the port budgets are described in the
@@ -210,7 +210,8 @@ port only when the model has no clocked check on it and flat timing times
 it, and it fails on the earlier views. You bound the delay from your reset
 driver to these pins with the block's constraints instead. The flat slack
 at each pin at SS, with every port budget at 0, is the delay that your
-reset path may take up to the pin (run handoff-model-2):
+reset path may take up to the pin (run handoff-model-2, and for base B and
+ECO 2 run f900b-signoff-1):
 
 =========================== ================ ================
 Design                      ``core_rst_n``   ``ring_rst_n``
@@ -220,6 +221,8 @@ Design                      ``core_rst_n``   ``ring_rst_n``
 ``soapberry_tc_m32``        1,193.4 ps       1,183.0 ps
 ``soapberry_tc_m32_eco1``   1,193.4 ps       1,183.0 ps
 ``soapberry_tc_f900``       1,053.4 ps       972.3 ps
+``soapberry_tc_f900b``      1,054.3 ps       996.1 ps
+``soapberry_tc_f900b_eco2`` 1,054.3 ps       996.1 ps
 =========================== ================ ================
 
 Constraints

@@ -88,6 +88,13 @@ signoff-11   release 1.3,       +55.7,  0       +11.4, 0, 0,    0     6,641,  06
 eco2-bench-1 bench, revisions 1 \-      \-      \-     \-       \-    \-      5affa07
              and 2, in-flight
              mutant
+f900b-       sign-off, record   +23.9   0       +11.3  10 edges 0     7,093   3c2ebdd
+signoff-1    of base B
+eco2-        GDS, ECO on base   +39.5   0       +12.1  \-       0     7,093   071537d
+layout-1     B's spares (flow
+             extraction)
+f900b-       sign-off, record   +23.3   0       +11.3  \-       0     7,093   3c2ebdd
+signoff-1    of ECO 2
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named
@@ -102,7 +109,7 @@ The synthesis slack is the synthesizer's own figure with ideal clocks and
 wires estimated by fan-out, before any repair. Its layout estimate met the
 period by 11 ps.
 
-Sixteen records have no row: m16-recheck-1 shows the released tile's netlist
+Seventeen records have no row: m16-recheck-1 shows the released tile's netlist
 and function checks unchanged by the derivative's RTL, m32-outline-1 sizes
 the derivative's outline at its RTL freeze, m32-drop-1 solves the drop of
 both placed designs before routing, checks-1 shows each of the project's own checks
@@ -121,11 +128,14 @@ eco1-bench-1 shows the testbench's ECO 1 tests failing on the frozen RTL and
 passing on the patched copy, f900-rebuild-1 shows the four released designs
 rebuilt byte for byte beside the speed grade, f900-pins-1 shows the
 abstract comparison passing on the speed grade and failing on a moved pin,
-and spares-1 holds base B's spare cells to their place through every stage
-and measures them, failing on a moved spare.
+spares-1 holds base B's spare cells to their place through every stage
+and measures them, failing on a moved spare, and mask-layers-1 shows the
+mask-layer comparison passing and failing on altered copies of the speed
+grade's GDS.
 
 The figures that later whole sign-off runs are held to stand in
 ``signoff.csv``, written by the record run of signoff-5 for the released
 tile, by the record part of signoff-8 for the derivative, and by the record
-runs of eco1-tile-1 and eco1-m32-1 for the two ECO designs, and by run
-f900-signoff-2 for the speed grade.
+runs of eco1-tile-1 and eco1-m32-1 for the two ECO designs, by run
+f900-signoff-2 for the speed grade, and by the two record runs of
+f900b-signoff-1 for base B and ECO 2.

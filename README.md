@@ -12,19 +12,25 @@ you under its own name. Release 1.2 adds revision 1 of both, made by ECO 1 on
 their routed layouts: a CLEAR command that clears the status error bit and a
 revision register. Release 1.3 adds the speed grade `soapberry_tc_f900`,
 revision 1 of the released tile laid out again for 900 MHz in the same
-outline and pins. All five are signed off in release 1.3.
+outline and pins. Release 1.4 adds base B of the speed grade,
+`soapberry_tc_f900b`, laid out again with a field of spare cells, and ECO 2
+on it, `soapberry_tc_f900b_eco2`, which makes revision 2 in the metal and
+via layers alone.
 
 | Design | Multipliers | Step interval | Pass | Cells after synthesis | Side |
 |---|---|---|---|---|---|
 | `soapberry_tc` (released tile, since release 1.0) | 16 | 4 cycles | 32,768 cycles + fill | 34,700 | 229.5 um |
 | `soapberry_tc_m32` (derivative, since release 1.1) | 32, on two product paths | 2 cycles | 16,384 cycles + fill | 51,842 | 243.54 um |
 | `soapberry_tc_f900` (speed grade, since release 1.3) | 16, at 1.111 ns | 4 cycles | 32,768 cycles + fill | 35,576 | 229.5 um |
+| `soapberry_tc_f900b` (base B, since release 1.4) | 16, at 1.111 ns | 4 cycles | 32,768 cycles + fill | 35,576, and 949 spares | 229.5 um |
 
 | Revision | Layouts | Sign-off configurations | Register 3 |
 |---|---|---|---|
 | 0 (release 1.1) | `make pnr`, `make DESIGN=soapberry_tc_m32 pnr` | `soapberry_tc`, `soapberry_tc_m32` | 0x00 |
 | 1 (ECO 1, release 1.2) | `make eco`, `make DESIGN=soapberry_tc_m32 eco` | `soapberry_tc_eco1`, `soapberry_tc_m32_eco1` | 0x01 |
 | 1 (speed grade, release 1.3) | `make DESIGN=soapberry_tc_f900 pnr` | `soapberry_tc_f900` | 0x01 |
+| 1 (base B, release 1.4) | `make DESIGN=soapberry_tc_f900b pnr` | `soapberry_tc_f900b` | 0x01 |
+| 2 (ECO 2 on base B, release 1.4) | `make DESIGN=soapberry_tc_f900b_eco2 eco` | `soapberry_tc_f900b_eco2` | 0x02 |
 
 ![Routed layout of soapberry_tc](doc/layout.png)
 
@@ -37,6 +43,202 @@ the derivative, global placement puts product path X beside the A operand
 registers and path Y beside the B operand registers, and the slot file and
 resolve stay in the corner. ECO 1 changes 13 cells of the released tile and
 11 of the derivative, so the pictures show revision 1 as well.
+
+## Release 1.4
+
+Release 1.4 adds two designs on the speed grade: base B,
+`soapberry_tc_f900b`, the speed grade laid out again with a field of spare
+cells, and `soapberry_tc_f900b_eco2`, ECO 2 made on base B's routed
+database in the metal and via layers alone. The release commit is 5178179.
+The whole sign-off of the seven designs from a clean checkout of that
+commit, `make signoff SIGNOFF_FLAGS=--release`, was started as run
+signoff-12 and had not ended when this was written. The figures below come
+from the two new designs' record runs (run f900b-signoff-1), which ended
+SIGNOFF PASS with 0 own checks failed.
+
+Base B is a drop-in for the speed grade and the released tile: 1.111 ns, the
+same L outline, ports and pins, the same constraints and targets, revision
+1's function and views under its own name. Its netlist is the speed grade's,
+and the spare cells join it in the layout. Without spares, any later fix of
+a design's function needs new base layers. ECO 2 shows the field at work: it
+makes revision 2, on which status bit 0 (busy) stays 1 while the
+accumulator is drained and while any beat read from it has not been taken at
+the result port, and register 3 reads 0x02. The interface specification
+gives the rules of revision 2, and the plan (section "Base B and ECO 2")
+the field and the ECO's method.
+
+![Routed layout of soapberry_tc_f900b](doc/layout_f900b.png)
+
+### The spare field
+
+`flow/spares.tcl` places the field after the pins and before global
+placement: a group at the free place nearest to each point of a 20 um grid,
+then more groups near every sampled site still farther than 14 um from one.
+No group stands in a macro halo, the notch, a macro's pin channel, under a
+placement blockage or within 4 um of the core's edge. Each group has two
+rows of RVT cells: three inverters, two NAND2, two NOR2, an AOI22, an OAI22,
+a buffer, a tie-high, a tie-low and a scan flop, enough for a fix of about
+ten gates and one register. The inputs are tied low, the combinational
+outputs left open, and each flop is clocked by the core clock with its scan
+enable on `scan_en` and its data tied, and stitched into a chain. The
+combinational spares, ties and tie nets are protected from repair at
+creation, the flops once the clock tree is built.
+
+`make DESIGN=soapberry_tc_f900b spare-report` reads every stage's database
+and fails if a spare changed master, place or orientation; it failed once on
+a database with one spare moved (run spares-1). Its figures on base B's
+routed database:
+
+| Figure | Base B |
+|---|---|
+| Groups, cells | 73 groups (64 on the grid, 9 added), 949 cells |
+| Cells of each kind | 146 INVx1, 73 INVx2, 146 NAND2x1, 146 NOR2x1, 73 each of AOI22x1, OAI22x1, BUFx2, TIEHIx1, TIELOx1 and SDFHx1 |
+| Area | 95.8 um2, 1.31% of the standard-cell area (26.6 um2 in the flops) |
+| Share of the cells | 1.57% of 60,475 cells with taps, 1.77% of the 53,568 placed cells |
+| Farthest site from a free spare, outside the pin channels | 14.0 to 15.0 um, by kind |
+| Farthest site from a free spare, in the pin channels | 48.8 to 49.7 um, by kind |
+| Placed cells with and without spares | 53,568 and 52,619 |
+| Utilization over the L with and without spares | 53.95% and 53.70% |
+
+The pin channels between mirrored macros hold 22.6% of the rows' sites and
+no group, since they carry both pin buses and their hold buffers. A fix
+there needs a wire of up to about 50 um (open item below).
+
+### ECO 2
+
+`eco/eco2/rtl.patch` applies on ECO 1's patched copy; `make` builds the
+twice-patched copy under `build/eco2/src`, which the ECO design's
+description, synthesis and the RTL comparison read. Three registers change
+their next state and none is added: `u_sequencer.status_q[0]` (core clock)
+and `u_ring.low_nibble[0]` and `[1]` (ring clock).
+
+`flow/eco2.tcl` maps the gate list `eco/eco2/spares` onto base B's spares:
+for each register group it takes the group with the free spares it needs
+nearest to the cells it connects, moves the used inputs off their tie nets
+onto their sources, drives a new net from each used output, moves the three
+data pins, reroutes the touched nets, and fails if any cell was added,
+removed, resized or moved, fill included (run eco2-layout-1). Each new next
+state is the old one combined with the new term, so the old logic keeps
+driving, no gate is left dead and no input is freed.
+
+| Figure | ECO 2 |
+|---|---|
+| Spares used | 14 gates in two groups: `spare_g026` for busy (2 NAND2, 2 NOR2, 2 inverters, AOI22) and `spare_g057` for register 3 (2 NOR2, 3 inverters, AOI22, OAI22), with both groups' tie-high |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (the sign-off's frozen check, goals 0) |
+| Nets rerouted | 30 (goal at most 60): 14 new, the sources that gained a load, the three old data nets and the two groups' tie nets |
+| Masks that differ from base B | V1 (88 polygons), M2 (99), V2 (130), M3 (82), V3 (53), M4 (33), V4 (15), M5 (12), V5 (10), M6 (5) |
+| Masks that do not differ | fin, active, gate, LIG, LISD, V0, thresholds, implants, cell boundary, M1, V6 to M9 |
+
+`make DESIGN=soapberry_tc_f900b_eco2 check-mask-layers` compares the two
+GDS files layer by layer, fails if a base layer differs or if M1 differs
+outside the via landings on V1 cuts, and failed as it should on a GDS with
+one cell moved (run mask-layers-1). ECO 2 left M1 untouched, since every
+rewired pin kept its access via.
+
+ECO 2's testbench patch adds the checks of busy over every kind of drain,
+of a drain whose last four beats are held by `res_ready` with a core reset
+on the first busy = 0, of busy under a core reset in mid-drain, and of
+register 3, printed as `FIGURE revision 2`. Each failed on revision 1's RTL,
+and the held-beats check also on a copy without the in-flight term, which
+lost beats 253 to 255 as review case 39 describes (run eco2-bench-1). The
+released checks are kept, apart from the register 3 checks of the `ring`
+and `revision` runs, which expect 0x02, and the last status poll of
+`test_mode`, which now matches on its second read.
+
+### Targets and results
+
+From the record runs of f900b-signoff-1, the clock report on each
+sign-off extraction and the spare report. The speed grade's column is
+release 1.3's (run f900-signoff-2).
+
+| Target | Limit | `soapberry_tc_f900` | `soapberry_tc_f900b` | `soapberry_tc_f900b_eco2` |
+|---|---|---|---|---|
+| Setup at SS, func / shift | >= 0 | +20.2 / +179.6 ps | +23.9 / +159.6 ps | +23.3 / +159.6 ps |
+| Hold at SS / FF | >= 0 | +25.6 / +10.7 ps | +17.8 / +11.3 ps | +17.8 / +11.3 ps |
+| Core skew over flops (spares included) and macro clock pins | <= 80 ps | 51.0 ps | 63.4 ps | 63.4 ps |
+| Core insertion delay | <= 350 ps | 323.7 ps | 324.9 ps | 324.9 ps |
+| Hold buffers | <= 10% of standard-cell area | 3.66% | 4.09% | 4.09% |
+| SLVT cells | <= 28% | 12.96% | 11.02% | 11.02% |
+| Static IR drop, VDD / VSS | <= 3% | 2.16%, 2.30% | 2.16%, 2.30% | 2.16%, 2.30% |
+| Power at the workload | (estimate) | 169.2 mW | 169.3 mW | 169.3 mW |
+| Step latency | <= 16 cycles | 15 | 15 | 15 |
+| Pass overhead | <= 320 cycles | 273 | 273 | 273 |
+| Pass time | recorded | 36,708.6 ns | 36,708.6 ns | 36,708.6 ns |
+| Register 3 (`bench_revision`) | 2 on ECO 2 | 1 | 1 | 2 |
+| Outline and pins | the released tile's | held | held | held |
+| Line and branch coverage | >= 90% | 99.07%, 98.82% | 99.07%, 98.82% | 99.34%, 99.12% |
+| Mutants, all and control | >= 85%, >= 70% | 93.3%, 80% | 93.3%, 80% | 93.3%, 80% |
+
+Scan shift passes through all 17 chains of base B with the 73 spare flops
+in them (`make check-scan`, 51 checks). The abstracts of both designs match
+the released tile's outline, obstructions and 612 pins (`make
+check-grade-pins`), and the sign-off's frozen check holds their ports, pins,
+pin order and outline.
+
+The five worst setup paths at SS all start at `res_ready`, as on the speed
+grade:
+
+| End | `soapberry_tc_f900b` | `soapberry_tc_f900b_eco2` |
+|---|---|---|
+| `u_result_port.issued[6]` | +23.9 ps | +23.3 ps |
+| `u_result_port.in_flight[1]` | +26.0 ps | +25.3 ps |
+| `u_result_port.out_data[251]` | +30.7 ps | +30.1 ps |
+| `u_result_port.out_data[182]` | +32.2 ps | +31.7 ps |
+| `u_result_port.out_data[201]` | +32.4 ps | +31.9 ps |
+
+Since release 1.3 these have changed:
+
+- Base B and ECO 2, each with its design description, flow settings
+  (`flow/f900b/`), sign-off configuration, locked limits and build folder
+  (`build/f900b`, `build/f900b/eco2`). The five released designs keep their
+  scripts and settings.
+- `flow/spares.tcl`, `flow/eco2.tcl` with `eco/eco2/spares`, and ECO 2's
+  patches in `eco/eco2`.
+- `make spare-report` and `make check-mask-layers`, which are among the own
+  checks of the two new designs, and `make bench-eco2-checks`.
+- `make signoff` builds and signs off seven designs and ends with
+  `signoff: N of 48 steps failed`.
+- CI adds base B's flow through detailed placement, its early run, its
+  floorplan and scan check and the spare report on the placed design.
+  Base B's function checks would repeat the speed grade's, whose RTL, bench
+  and period it shares, so CI leaves them out, and ECO 2's function checks
+  run in `make signoff`, as ECO 1's do.
+
+### What stays open
+
+`tb/pending` holds only the locked header and its one row. No limit of any
+design is missed.
+
+On base B and ECO 2:
+
+- The pin channels hold 22.6% of the rows' sites and no spare group, so a
+  fix there reaches a spare up to about 50 um away. The plan keeps the
+  channels for the pin buses and their hold buffers.
+- ECO 2 used 16 spares near the west edge, so a later fix there finds the
+  nearest free AOI22, OAI22, tie-high, inverter or NOR2 up to 22.9 um away
+  outside the pin channels, against 15 um on base B.
+- The field takes 1.31% of the standard-cell area, below the plan's estimate
+  of about 1.5%, since most spares are single-drive cells. It was sized by
+  reach and by the largest fix, not by share.
+- The core skew rose from 51.0 to 63.4 ps on base B, with its earliest pin
+  a macro clock pin 11 ps earlier than on the speed grade, and the flow's
+  estimate at global route read 81.7 ps before extraction. It is within the
+  80 ps limit on the sign-off extraction.
+- Global routing of base B left 10 gcell edges over capacity (M4 1, M6 9),
+  against 6 on the speed grade; detailed routing left no violation.
+- ECO 2's gate list names the sequencer's copy of the core reset by a pin of
+  the synthesized netlist (`u_sequencer._164_/B`). The equivalence check
+  proves the mapping, but a new synthesis of base B would need the name
+  checked again.
+- The drop of the placed design before routing (`make check-placed-drop`)
+  was not run on either design.
+- The ECO's step repairs no timing: it adds no cell, so a touched path that
+  missed hold could only take a spare buffer. None missed. In the ECO's own
+  timing the worst hold through a touched net was +26.7 ps at FF and the
+  worst setup +190.5 ps at SS (run eco2-layout-1).
+
+The open items of release 1.3 below stand as they are, except that the
+speed grade's items apply to base B and ECO 2 as well.
 
 ## Release 1.3
 
@@ -632,10 +834,16 @@ Closed:
 - CI takes 11 minutes 37 seconds alone (run ci-time-1).
 - All five designs signed off together in release 1.3 (run signoff-11),
   with the four layouts of release 1.2 byte for byte.
+- Base B `soapberry_tc_f900b` with its spare field and ECO 2
+  `soapberry_tc_f900b_eco2` on it, in metal only, each signed off in its
+  record run with its own checks (runs spares-1, eco2-bench-1,
+  eco2-layout-1, mask-layers-1 and f900b-signoff-1).
 
-Open: the items under release 1.3, each with its reason. No limit of any
-design is missed. The figures of this README are those of run signoff-11 on
-commit 064a533 unless a row or sentence names another run.
+Open: the whole sign-off of the seven designs of release 1.4 (run
+signoff-12), and the items under releases 1.4 and 1.3, each with its reason.
+No limit of any design is missed. The figures of release 1.4 are those of
+run f900b-signoff-1 on commit 3c2ebdd, and the others those of run
+signoff-11 on commit 064a533, unless a row or sentence names another run.
 
 ## Building and testing
 
@@ -651,8 +859,10 @@ placement, the equivalence of the placed netlist with the RTL, the sign-off
 early run on the placed design, and the floorplan and scan check. Beside
 them, in a stream of its own, it runs the speed grade's function checks on
 the patched copy at 1.111 ns, its flow through detailed placement, its early
-sign-off run and its floorplan and scan check. It prints a closing line
-`ci: N passed, N failed` (17 steps). On commit e037992, release 1.3's
+sign-off run and its floorplan and scan check, and in another base B's
+flow through detailed placement, its early sign-off run, its floorplan and
+scan check and the spare report on the placed design. It prints a closing
+line `ci: N passed, N failed` (21 steps). On commit e037992, release 1.3's
 documentation head, it passed all 17 steps in 11 minutes 37 seconds alone
 on this machine's 15 cores, from a clean checkout with an empty build
 folder and no home folder, and in 11 minutes 43 seconds on commit 16420d0
@@ -676,6 +886,8 @@ you name the derivative, as in `make DESIGN=soapberry_tc_m32 place`:
 | `soapberry_tc_eco1` | 16 | `design_eco1.json` | `signoff/soapberry_tc_eco1.toml` | `flow/config.mk`, `flow/eco1.mk` | `build/eco1/` |
 | `soapberry_tc_m32_eco1` | 32 | `design_m32_eco1.json` | `signoff/soapberry_tc_m32_eco1.toml` | `flow/m32/config.mk`, `flow/eco1.mk` | `build/m32/eco1/` |
 | `soapberry_tc_f900` | 16 | `design_f900.json` | `signoff/soapberry_tc_f900.toml` | `flow/f900/config.mk`, which reads `flow/config.mk` | `build/f900/` |
+| `soapberry_tc_f900b` | 16 | `design_f900b.json` | `signoff/soapberry_tc_f900b.toml` | `flow/f900b/config.mk`, which reads `flow/f900/config.mk` | `build/f900b/` |
+| `soapberry_tc_f900b_eco2` | 16 | `design_f900b_eco2.json` | `signoff/soapberry_tc_f900b_eco2.toml` | `flow/f900b/config.mk`, `flow/eco2.mk` | `build/f900b/eco2/` |
 
 An ECO design is built by `make eco` from its base design (`make eco`,
 `make DESIGN=soapberry_tc_m32 eco`), never by `make pnr`. Its function
@@ -693,16 +905,23 @@ the pass timing, in the same simulator),
 against the released tile's), `make bench-ring-mutants` (the ring reset
 drop checks on the design's RTL and on two mutant copies of the ring node,
 which must fail them),
+`make DESIGN=soapberry_tc_f900b spare-report` (the spare field stage by
+stage, and `spare-report-placed` up to placement),
+`make DESIGN=soapberry_tc_f900b_eco2 check-mask-layers` (ECO 2's GDS
+against base B's, mask layer by mask layer),
+`make DESIGN=soapberry_tc_f900b_eco2 bench-eco2-checks` (ECO 2's tests on
+revision 2, on revision 1 and on the in-flight mutant),
 `make signoff-design`, which rebuilds one design from the RTL to the GDS and
 runs the sign-off command and the project's own checks on it, and
-`make signoff`, which does this for both designs, both ECOs and the speed
-grade and ends with `signoff: N of 31 steps failed`. It builds the two frozen
-layouts and the speed grade side by side and signs them off side by side at
--j 3, each followed by its own checks, and meanwhile builds the two ECOs,
-whose sign-off follows once the first three are done. Three commands at once
-held about 20 to 32 GB of the machine's 47. A command is held up by
-single-threaded timing audits of about half an hour, so in a row the five
-would take about five hours on this machine.
+`make signoff`, which does this for both designs, both ECOs, the speed
+grade, base B and ECO 2 and ends with `signoff: N of 48 steps failed`. It
+builds the four base layouts side by side and signs each off as soon as it
+is built, with at most three commands at once, at -j 4 for a release, each
+followed by its own checks. Meanwhile it builds the three ECO layouts once
+the base layouts are done, and each ECO's command takes the next free
+slot. Three commands at once held about 20 to 35 GB of the machine's 47. A
+command is held up by single-threaded timing audits of about half an hour,
+so in a row the seven would take about seven hours on this machine.
 Run signoff-10 was stopped before the ECO designs' commands (release 1.3).
 A command step passes only at SIGNOFF PASS. The derivative's description repeats the
 files, bench and model of `design.json`, so edit both, and `make check-designs`
