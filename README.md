@@ -987,10 +987,11 @@ the held last beats (run eco2-bench-1).
 | `model/` | the reference model and its exact check |
 | `tests/cases/` | generated bench inputs and expected results |
 | `constraints/` | the constraints of the functional, shift and flow modes |
-| `flow/` | flow settings and the floorplan, pin, grid, scan, clock and ECO scripts |
-| `eco/` | the ECO's RTL and testbench patches and the registers that it changes |
+| `flow/` | flow settings and the floorplan, pin, grid, spare-field, scan, clock and ECO scripts |
+| `eco/` | each ECO's RTL and testbench patches and the registers that it changes, and ECO 2's gate list on spare cells |
 | `tests/ring/` | the ring node mutants of the drop rule after a ring reset |
 | `tests/eco2/` | the status mutant of ECO 2 without the result port's in-flight term |
+| `tests/spares/`, `tests/gds/` | the database with a moved spare, and the altered GDS copies of the mask comparison |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the CI steps |
 | `tools/` | everything that names a team tool |
