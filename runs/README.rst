@@ -95,6 +95,11 @@ layout-1     B's spares (flow
              extraction)
 f900b-       sign-off, record   +23.3   0       +11.3  \-       0     7,093   3c2ebdd
 signoff-1    of ECO 2
+signoff-12   release 1.4, seven +55.7,  0       +11.4, \-       0     \-      5178179
+             designs signed off +39.2,          +11.0,
+                                +20.2,          +10.7,
+                                +23.9,          +11.3,
+                                +23.3           +11.3
 ============ ================== ======= ======= ====== ======== ===== ======= =========
 
 Rows named m32 are of the derivative ``soapberry_tc_m32``, rows named

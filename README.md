@@ -15,7 +15,7 @@ revision 1 of the released tile laid out again for 900 MHz in the same
 outline and pins. Release 1.4 adds base B of the speed grade,
 `soapberry_tc_f900b`, laid out again with a field of spare cells, and ECO 2
 on it, `soapberry_tc_f900b_eco2`, which makes revision 2 in the metal and
-via layers alone.
+via layers alone. All seven are signed off in release 1.4.
 
 | Design | Multipliers | Step interval | Pass | Cells after synthesis | Side |
 |---|---|---|---|---|---|
@@ -50,11 +50,32 @@ Release 1.4 adds two designs on the speed grade: base B,
 `soapberry_tc_f900b`, the speed grade laid out again with a field of spare
 cells, and `soapberry_tc_f900b_eco2`, ECO 2 made on base B's routed
 database in the metal and via layers alone. The release commit is 5178179.
-The whole sign-off of the seven designs from a clean checkout of that
-commit, `make signoff SIGNOFF_FLAGS=--release`, was started as run
-signoff-12 and had not ended when this was written. The figures below come
-from the two new designs' record runs (run f900b-signoff-1), which ended
-SIGNOFF PASS with 0 own checks failed.
+Release 1.4 is signed off in run signoff-12. `make signoff
+SIGNOFF_FLAGS=--release`, from a clean checkout of that commit beside the
+locked limits and with an empty build folder, built all seven layouts and
+signed off each design with the sign-off command and the project's own
+checks. Its last lines:
+
+    SIGNOFF PASS soapberry_tc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_f900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_f900b_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_m32_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS soapberry_tc_f900b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: soapberry_tc: 0 of 6 steps failed
+    signoff: soapberry_tc_m32: 0 of 6 steps failed
+    signoff: soapberry_tc_eco1: 0 of 6 steps failed
+    signoff: soapberry_tc_m32_eco1: 0 of 6 steps failed
+    signoff: soapberry_tc_f900: 0 of 7 steps failed
+    signoff: soapberry_tc_f900b: 0 of 8 steps failed
+    signoff: soapberry_tc_f900b_eco2: 0 of 9 steps failed
+    signoff: 0 of 48 steps failed
+
+The five released designs' synthesized netlists, routed DEFs and routed
+netlists came out byte for byte as in release 1.3, and base B's and ECO 2's
+routed DEFs as in their record runs (run f900b-signoff-1), whose figures
+below the release run repeated.
 
 Base B is a drop-in for the speed grade and the released tile: 1.111 ns, the
 same L outline, ports and pins, the same constraints and targets, revision
@@ -838,12 +859,14 @@ Closed:
   `soapberry_tc_f900b_eco2` on it, in metal only, each signed off in its
   record run with its own checks (runs spares-1, eco2-bench-1,
   eco2-layout-1, mask-layers-1 and f900b-signoff-1).
+- All seven designs signed off together in release 1.4 (run signoff-12),
+  with the five layouts of release 1.3 byte for byte.
 
-Open: the whole sign-off of the seven designs of release 1.4 (run
-signoff-12), and the items under releases 1.4 and 1.3, each with its reason.
-No limit of any design is missed. The figures of release 1.4 are those of
-run f900b-signoff-1 on commit 3c2ebdd, and the others those of run
-signoff-11 on commit 064a533, unless a row or sentence names another run.
+Open: the items under releases 1.4 and 1.3, each with its reason. No limit
+of any design is missed. The figures of release 1.4 are those of run
+f900b-signoff-1 on commit 3c2ebdd, which run signoff-12 on commit 5178179
+repeated, and the others those of run signoff-11 on commit 064a533, unless a
+row or sentence names another run.
 
 ## Building and testing
 
