@@ -8,7 +8,9 @@ mkdir -p build/ci
 # Steps
 # The model, the unit benches and the design descriptions are shared by both
 # designs and run once. The rest runs for each design.
-shared_steps=${CI_SHARED_STEPS:-check-model unit-tests check-designs}
+# The patched copy of ECO 1 is made once here, since the speed grade's and
+# base B's streams both read it and would otherwise apply it at once.
+shared_steps=${CI_SHARED_STEPS:-check-model unit-tests check-designs eco-source}
 design_steps=${CI_STEPS:-signoff-function place equiv-placed signoff-early check-floorplan}
 designs=${CI_DESIGNS:-soapberry_tc soapberry_tc_m32}
 
