@@ -82,6 +82,7 @@ model-2      of five designs
 f900-        sign-off, record   +20.2   0       +10.7  \-       0     6,987   31ce961
 signoff-2    of the speed grade
 ci-time-1    CI alone, 17 steps \-      \-      \-     \-       \-    \-      16420d0
+ci-time-2    CI alone, 22 steps \-      \-      \-     \-       \-    \-      d132829
 signoff-11   release 1.3,       +55.7,  0       +11.4, 0, 0,    0     6,641,  064a533
              five designs       +39.2,          +11.0, 6 edges        9,519,
              signed off         +20.2           +10.7                 6,987

@@ -852,7 +852,7 @@ Closed:
 - The hand-off timing models of all five designs agree with flat timing
   within 5 ps at every port bit and every corner, with no arc from the reset
   ports (runs handoff-model-1 and handoff-model-2).
-- CI takes 11 minutes 37 seconds alone (run ci-time-1).
+- CI takes 16 minutes 43 seconds alone with base B's stream (run ci-time-2).
 - All five designs signed off together in release 1.3 (run signoff-11),
   with the four layouts of release 1.2 byte for byte.
 - Base B `soapberry_tc_f900b` with its spare field and ECO 2
@@ -885,11 +885,12 @@ the patched copy at 1.111 ns, its flow through detailed placement, its early
 sign-off run and its floorplan and scan check, and in another base B's
 flow through detailed placement, its early sign-off run, its floorplan and
 scan check and the spare report on the placed design. It prints a closing
-line `ci: N passed, N failed` (21 steps). On commit e037992, release 1.3's
-documentation head, it passed all 17 steps in 11 minutes 37 seconds alone
-on this machine's 15 cores, from a clean checkout with an empty build
-folder and no home folder, and in 11 minutes 43 seconds on commit 16420d0
-(run ci-time-1).
+line `ci: N passed, N failed` (22 steps, with the patched copy of ECO 1
+made once ahead of the streams). On commit d132829, release 1.4's documentation
+head, it passed all 22 steps in 16 minutes 43 seconds alone on this
+machine's 15 cores, from a clean checkout with an empty build folder and no
+home folder (run ci-time-2). On release 1.3's documentation head it took 11
+minutes 37 seconds for 17 steps (run ci-time-1).
 
 CI leaves to `make signoff` the routing, sign-off and own checks of every
 design, and the function checks of the two ECO designs on their patched
