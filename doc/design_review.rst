@@ -294,7 +294,8 @@ speed grade, ``soapberry_tc_f900b``, and of ECO 2 on it.
        ``0x00``, so a driver would take the error as gone and skip its CLEAR.
      - medium
      - Only the core reset clears the error bit. The interface specification
-       says that status can read ``0x00`` right after a ring reset and must be
+       says that a status read whose start byte is sampled within three ring
+       cycles after the ring side leaves reset can read ``0x00`` and must be
        read again.
      - Test ``clear_reset`` (in run ``core_reset``), with ring resets while the
        error bit is set and while it is clear.

@@ -209,13 +209,24 @@ A command leaves the queue only from its head, and at most one leaves in a
 cycle. A PASS stays at the head until it starts or is dropped, and a NOP, a
 CLEAR or an unknown opcode behind it waits until then.
 
+A NOP, a CLEAR, an unknown opcode or a dropped PASS leaves at the first
+``core_clk`` edge after it reaches the head, which for a command taken into an
+empty queue is the second edge after the edge that takes it. A PASS starts as
+soon as its last condition holds. When that condition is the PASS command
+taken into an empty queue or the last beat of A or C, the first step reads
+its operands at the fourth ``core_clk`` edge after the edge that takes it, and
+a pass with HOLD = 0 offers its first result beat
+``524,288 / multipliers + 17`` cycles after that edge, with ``res_ready`` held
+high. After the last beat of B, each is one cycle later.
+
 A pass starts a step every ``64 / multipliers`` cycles and takes
 ``524,288 / multipliers`` cycles of steps (see the table of tiles above). The
 steps run in the order ``s``, then ``i``, then ``j``, with ``s`` outermost. A
 pass never stalls once started. When its last result is written, the
 accumulator holds D. Unless the pass had HOLD = 1, D is then drained through
-the result port and the accumulator becomes empty again as the drain proceeds. The operand buffer of the pass becomes empty
-when the pass ends, so the next A and B for it can be taken.
+the result port and the accumulator becomes empty again as the drain
+proceeds. The operand buffer of the pass becomes empty once the pass has read
+its last operand, so the next A and B for it can be taken.
 
 A pass with ACC = 1 and HOLD = 1 chains: D stays in the tile between passes,
 which computes products of any depth that is a multiple of 32 with one C fill
@@ -233,9 +244,12 @@ follows it, but a running pass does not.
 Throughput
 ----------
 
-With every fill offered as soon as it can be taken and ``res_ready`` held high,
-a pass of ACC = 0 and HOLD = 0 follows the previous one with at most 320 cycles
-of overhead beyond its cycles of steps, on either tile. The tile reports its
+With every fill offered as soon as it can be taken, C ahead of A and B
+whenever its bit is high, and ``res_ready`` held high, a pass of ACC = 0 and
+HOLD = 0 follows the previous one with at most 320 cycles of overhead beyond
+its cycles of steps, on either tile. A source that fills the A and B of the
+pass after next ahead of the next pass's C delays that pass by their 512
+beats, which adds about 512 cycles to each pass. The tile reports its
 multiplier count in the capability register. The overhead is measured as the
 number of cycles between the last result beats of two passes, less
 ``524,288 / multipliers``.
@@ -313,7 +327,8 @@ Status Meaning
 ====== ===========================================================================
 0      busy: a pass is running, and on revision 2 also D is being drained or a
        beat of D waits at the result port
-1      held: the accumulator holds a D kept by HOLD, and no pass is running
+1      held: the accumulator holds a D kept by HOLD whose drain has not started,
+       and no pass is running
 2      queued: the command queue is not empty
 3      error: a command was dropped (unknown opcode, or ACC without a held D)
        since the core reset or the last CLEAR
@@ -324,19 +339,21 @@ On revision 2, busy is 1 from the start of a pass, through the drain of its
 D, until the result port has taken the last beat of that D. A drain of a held
 D ahead of a PASS with ACC = 0 sets busy in the same way, and busy stays 1 for
 as long as you hold ``res_ready`` low with beats of D left. Busy = 0 and
-queued = 0 read together therefore mean that no beat of D waits to leave the
-tile, and you can reset the core without losing a result. A D kept by HOLD
-does not set busy. It stays in the accumulator, the held bit shows it, and a
-core reset discards it. On revisions 0 and 1, busy falls when the pass ends,
-while D is still being drained, so a driver must count the 256 result beats
-of each drain before it resets the core.
+queued = 0, in a read whose start byte is sampled more than six ring cycles
+after your last command was taken, therefore mean that no beat of D waits to
+leave the tile, and you can reset the core without losing a result. A D kept
+by HOLD does not set busy. It stays in the accumulator, the held bit shows it,
+and a core reset discards it. On revisions 0 and 1, busy falls when the pass
+ends, while D is still being drained, so a driver must count the 256 result
+beats of each drain before it resets the core.
 
-The status register follows the core continuously, at most six ring cycles
-behind. The fields of a status word are sampled together, so a word that
-reads queued = 0 includes the outcome of every command that the tile took
-before it was sampled. Clearing run stops new passes from starting, and a
-running pass finishes. A change of run reaches the core within two ring
-cycles.
+The status register follows the core continuously. A read whose start byte
+is sampled at ``ring_in`` more than six ring cycles after a command was taken
+includes that command. The fields of a status word are sampled together, so a
+word that reads queued = 0 includes the outcome of every command that the tile
+took before it was sampled. Clearing run stops new passes from starting, and a
+running pass finishes. A change of run reaches the core within three ring
+cycles of the ``ring_clk`` edge that samples the write's third byte.
 
 A ring reset leaves the error bit as it is, and a core reset clears it (see
 Resets). Otherwise the bit changes only as a command leaves the head of the
@@ -381,9 +398,9 @@ described above. From the third rising edge of ``ring_clk`` after
 keeps running, and a running pass, drain or fill is not disturbed. The core's
 copy of the mode word returns to run = 1 for the time of the ring reset.
 The core keeps its status, error bit included, but the status crossing is
-reset with the ring, so a status read right after a ring reset can return
-``0x00`` until the next status word has crossed. Read it again before you act
-on it.
+reset with the ring, so a status read whose start byte is sampled within
+three ring cycles after the ring side leaves reset can return ``0x00``. Read
+it again before you act on it.
 
 Test mode
 ---------
