@@ -258,6 +258,20 @@ On base B and ECO 2:
   timing the worst hold through a touched net was +26.7 ps at FF and the
   worst setup +190.5 ps at SS (run eco2-layout-1).
 
+On the interface specification, for every design:
+
+- The pass overhead of at most 320 cycles depends on the fill source's
+  order: it holds when C is offered ahead of A and B whenever its bit is
+  high. A source that fills the A and B of the pass after next ahead of the
+  next pass's C adds about 512 cycles to each pass, since the tile does not
+  hold their bits low while a PASS waits for its C. The specification says
+  so, and the design is unchanged.
+- The specification's bounds on a PASS's start, on a command leaving the
+  queue, on the status lag after a command, on a change of run and on the
+  status after a ring reset are read from the RTL. A simulation probe kept
+  outside the project checked them at both core periods, and no test of the
+  project asserts them.
+
 The open items of release 1.3 below stand as they are, except that the
 speed grade's items apply to base B and ECO 2 as well.
 
@@ -861,6 +875,11 @@ Closed:
   eco2-layout-1, mask-layers-1 and f900b-signoff-1).
 - All seven designs signed off together in release 1.4 (run signoff-12),
   with the five layouts of release 1.3 byte for byte.
+- The interface specification states the fill order behind the pass
+  overhead, when an operand buffer becomes empty, the held bit during a
+  drain, and the timing of a PASS's start, a command leaving the queue, the
+  status lag, a change of run and the status after a ring reset. Only the
+  documents changed after release 1.4's commit 5178179.
 
 Open: the items under releases 1.4 and 1.3, each with its reason. No limit
 of any design is missed. The figures of release 1.4 are those of run
