@@ -269,8 +269,10 @@ On the interface specification, for every design:
 - The specification's bounds on a PASS's start, on a command leaving the
   queue, on the status lag after a command, on a change of run and on the
   status after a ring reset are read from the RTL. A simulation probe kept
-  outside the project checked them at both core periods, and no test of the
-  project asserts them.
+  outside the project checked them at both core periods. The directed
+  testbench asserts the start four cycles after a PASS command and the
+  first result beat after a pass; no test of the project asserts the start
+  after the last fill beat or the other bounds.
 
 The open items of release 1.3 below stand as they are, except that the
 speed grade's items apply to base B and ECO 2 as well.
